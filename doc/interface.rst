@@ -345,7 +345,7 @@ The host loads the tables with RUN at 0 and STATUS.IDLE at 1, then sets RUN. The
 
 Clearing RUN takes effect as follows.
 
-- If no beat of a packet has been taken, the solver stops at once, and step_in_ready is 0 from the cycle after the write.
+- If no beat of a packet has been taken, the solver stops at once. RUN clears on the cfg_clk rising edge after the one at which the write is taken (awready and wready both 1), and from that edge step_in_ready is 0 for a first beat. That edge comes one cfg_clk cycle before BVALID rises, so a host that waits for the write response never sees step_in_ready at 1 afterwards.
 - If a packet has begun, it is finished (or dropped), its step runs to its commit and history update, and the solver stops then.
 
 Before IDLE is set, the tile writes the region pattern back into bit 113 of device records 0 to 63, leaving every other bit of the words unchanged. A restart without a reload therefore loads the pattern that matches the committed Z, and the host can read it from the table. Setting RUN again while the solver is still stopping has no effect until IDLE is 1 (the register holds the value, and the solver starts once it has stopped).
