@@ -76,12 +76,14 @@ check-floorplan: $(B)/3_place.odb
 	CHECK_DB=$(B)/3_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|check)'; \
 	  exit $${PIPESTATUS[0]}
 
-# The check must fail on a copy with one macro turned and one west pin moved to y = 70 um.
+# The check must fail on a copy with one macro turned, one moved off its pin tracks and one
+# west pin moved to y = 70 um.
 check-floorplan-bad: $(B)/3_place.odb
 	$(OPENROAD) flow/break_floorplan.tcl > $(LOGS)/break_floorplan.log 2>&1
 	-CHECK_DB=$(B)/3_place_broken.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_bad.log
-	@grep -q '^FAIL macros' $(LOGS)/check_floorplan_bad.log && grep -q '^FAIL pins/below_60um' $(LOGS)/check_floorplan_bad.log \
+	@grep -q '^FAIL macros' $(LOGS)/check_floorplan_bad.log && grep -q '^FAIL macro_pin_tracks' $(LOGS)/check_floorplan_bad.log \
+	  && grep -q '^FAIL pins/below_60um' $(LOGS)/check_floorplan_bad.log \
 	  && grep -q '^check: .* rules failed' $(LOGS)/check_floorplan_bad.log \
 	  || (echo "check-floorplan-bad: the broken copy was not caught"; exit 1)
 

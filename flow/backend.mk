@@ -1,7 +1,7 @@
 # BACK END
 # Included by the Makefile after its own stages, whose key scheme it follows. THREADS is
 # pinned there and reaches every stage through the environment.
-.PHONY: cts route final views eco signoff clock-reports final-clock-reports \
+.PHONY: cts route final views eco signoff clock-reports final-clock-reports congestion-map \
         check-slvt check-utilization scan-shift four-state backend-checks \
         check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad backend-checks-bad
 
@@ -42,6 +42,12 @@ final: $(B)/6_final.odb
 $(B)/6_final.odb: $(B)/6_final.key
 	$(call TIME,6_final) $(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 	@grep -E '^stream:' $(LOGS)/6_final.log
+
+# The global router's last usage, read back from the routed database
+congestion-map: $(B)/reports/5_congestion_map.png
+$(B)/reports/5_congestion_map.png: $(B)/5_route.odb flow/congestion_map.tcl
+	$(OPENROAD) flow/congestion_map.tcl > $(LOGS)/5_congestion_map.log 2>&1 || (tail -20 $(LOGS)/5_congestion_map.log; exit 1)
+	@grep -E '^congestion:' $(LOGS)/5_congestion_map.log
 
 # One session for each corner. SS runs first and extracts the SPEF that the others read.
 views: $(B)/views/kokopu_srs_FF.lib
@@ -135,7 +141,7 @@ backend-checks-bad:
 # SIGN-OFF
 # From a clean checkout this builds every stage to GDS and the views, then runs the sign-off
 # command and the project's own checks. Every check runs, and any failure fails the target.
-signoff: final views final-clock-reports
+signoff: final views final-clock-reports congestion-map
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(LOGS)/signoff.log; \

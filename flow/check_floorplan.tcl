@@ -89,6 +89,25 @@ foreach a $macros {
 rule macros [expr {![llength $problems] && [llength $macros] == 16}] \
   "[llength $macros] macros, [join [expr {[llength $problems] ? $problems : {{legal, N or FN}}}] {; }]"
 
+# PIN TRACKS
+# The router reaches a macro pin only along an M4 track through its centre.
+set m4 [[ord::get_db_tech] findLayer M4]
+set track_ys [[$block findTrackGrid $m4] getGridY]
+set track_offset [lindex $track_ys 0]
+set track_pitch [expr {[lindex $track_ys 1] - $track_offset}]
+set off_track 0
+set macro_pins 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    incr macro_pins
+    if {(([$box yMin] + [$box yMax]) / 2 - $track_offset) % $track_pitch} { incr off_track }
+  }
+}
+rule macro_pin_tracks [expr {$macro_pins > 0 && $off_track == 0}] \
+  "$off_track of $macro_pins macro signal pins off the M4 tracks"
+
 # LANE CHANNELS
 # In each strip the FN and N north banks face each other across a pin channel of about 6 um,
 # and the south bank has its pins on the same channel line.

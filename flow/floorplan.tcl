@@ -38,6 +38,7 @@ set free [expr {$core_width * $core_height - $blocked}]
 puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, macros and halos %.0f um2, free %.0f um2, %.1f%% now" \
   $cell_area $core_width $core_height $blocked $free [expr {100 * $cell_area / $free}]]
 source $platform_dir/openRoad/make_tracks.tcl
+put_macro_pins_on_tracks
 
 # TAPS
 # Rows are cut around every macro by its halo, and each row piece ends in a tap.

@@ -117,3 +117,32 @@ put_macro $device_table [expr {($core_width - $device_width) / 2}] 0 R0
 # PROBE BUFFER
 # Northeast corner, pins west.
 put_macro $probe_buffer [expr {$core_width - $probe_width}] [expr {$core_height - $probe_height}] R0
+
+# PIN TRACKS
+# Every fakeram pin is an M4 stub on the macro's edge, and the detailed router can reach a pin
+# only along an M4 track through its centre. R07's first routing stopped on such pins
+# (DRT-0419, then DRT-0255). Once the tracks exist, each macro moves by less than one M4
+# pitch, away from the core edge that it stands on, so that its pin centres lie on tracks.
+proc put_macro_pins_on_tracks {} {
+  set layer [[ord::get_db_tech] findLayer M4]
+  set ys [[$::block findTrackGrid $layer] getGridY]
+  set offset [lindex $ys 0]
+  set pitch [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set core [$::block getCoreArea]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set box [$iterm getBBox]; break }
+    }
+    if {$box eq ""} { error "[$inst getName] has no signal pin" }
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set dy [expr {($offset - $centre) % $pitch}]
+    set bbox [$inst getBBox]
+    if {$dy && [$bbox yMax] + $dy > [$core yMax]} { set dy [expr {$dy - $pitch}] }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus NONE
+    $inst setLocation $x [expr {$y + $dy}]
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -34,13 +34,12 @@ file delete -force $congestion_report
 pin_access
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 
-# CONGESTION MAP
-save_image -resolution 0.1 -display_option {Layers/* false} \
-  -display_option {{Heat Maps/Routing Congestion} true} $report_dir/5_congestion.png
-
+# OVERFLOW
+# The congestion map is drawn from the database afterwards (congestion_map.tcl), from the
+# routed database or from this one.
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   write_db $build_dir/5_grt_overflow.odb
-  error "route: global routing left overflow, see $congestion_report and 5_congestion.png"
+  error "route: global routing left overflow, see $congestion_report, and draw the map from 5_grt_overflow.odb"
 }
 
 # REPAIR ON GLOBAL ROUTES

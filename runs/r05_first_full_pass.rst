@@ -10,7 +10,12 @@ Clock trees at SS (``flow/report_clocks.tcl``)::
    SS   fab_clk       554     193.8     232.1     212.5      38.3
    SS   core_clk and cfg_clk: mean arrivals differ by 12.6 ps, skew over both sets of sinks 87.7 ps
 
-Global route had no overflow on any layer (M2 48.7%, M3 47.3%, M4 28.4%, M5 14.5%, M6 17.8%, M7 0.6%), with the congestion map in ``runs/congestion_first_pass.png``. Detailed routing took 5,582 s and 36 GB and ended with one violation::
+Global route had no overflow on any layer (M2 48.7%, M3 47.3%, M4 28.4%, M5 14.5%, M6 17.8%, M7 0.6%), with the congestion map in ``runs/congestion_first_pass.png``. That picture was first committed as the flow's ``save_image`` of the cells, in which the congestion heat map was empty (GUI-0066, 'has not been populated with data'); it was replaced by the map that ``flow/congestion_map.tcl`` draws from this run's routed database, whose gcell grid keeps the router's last usage::
+
+   congestion: 522 x 263 gcells, of which 115096 outside the macros, 1.54% of those above 80% of capacity on M2 to M7, 0 with overflow on a layer
+   congestion: middle band worst gcell 93%, south macro row worst gcell 93%
+
+Before routing, the macros of this database were moved by less than one M4 pitch so that their pins stand on M4 tracks, by a script that was run by hand and not committed. R07 shows what its absence does. Detailed routing took 5,582 s and 36 GB and ended with one violation::
 
    violation type: Metal Spacing
    srcs: inst:u_element.g_table\[0\].u_table.u_sram net:u_element.g_table\[1\].u_table.macro_rdata\[0\]

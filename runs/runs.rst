@@ -67,5 +67,14 @@ Runs
      -
      -
      - 16,054 placed, 45.6%
+   * - R07
+     - cd17dcf
+     - detailed route stopped (DRT-0255, macro pins off M4 tracks)
+     - 0.00 ps (SS, global routes)
+     - 0
+     - +9.7 ps (FF, global routes)
+     - 0
+     -
+     - 16,054 placed
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's figures come from the flow's own timing on the routed database, not from ``signoff``.
