@@ -2,8 +2,8 @@
 # Included by the Makefile after its own stages, whose key scheme it follows. THREADS is
 # pinned there and reaches every stage through the environment.
 .PHONY: cts route final views eco signoff clock-reports final-clock-reports congestion-map \
-        check-slvt check-utilization scan-shift four-state backend-checks \
-        check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad backend-checks-bad
+        check-slvt check-utilization scan-shift four-state sram-hold backend-checks \
+        check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad backend-checks-bad
 
 CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP)
 ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP)
@@ -81,13 +81,18 @@ check-utilization: $(B)/6_final.odb
 scan-shift: $(B)/6_final.odb
 	WORK_DIR=$(B)/scan_shift tests/scan_shift.sh $(B)/6_final.v
 
+# Hold at FF on every SRAM input pin, on the routed database and its extracted parasitics
+sram-hold: views
+	CORNER=FF $(OPENROAD) flow/report_sram_hold.tcl > $(LOGS)/sram_hold_FF.log 2>&1; status=$$?; \
+	  grep -E '^(FF|sram_hold:)' $(LOGS)/sram_hold_FF.log; exit $$status
+
 four-state: $(B)/1_synth.v
 	WORK_DIR=$(B)/four_state_rtl tests/four_state.sh rtl $(RTL_FILES)
 	WORK_DIR=$(B)/four_state_netlist tests/four_state.sh netlist $(B)/1_synth.v
 
 backend-checks:
 	@status=0; \
-	for check in check-slvt check-utilization scan-shift four-state full-sweeps; do \
+	for check in check-slvt check-utilization scan-shift four-state sram-hold full-sweeps; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -122,6 +127,12 @@ scan-shift-bad: $(B)/6_final.odb
 	  $(B)/6_final.v $(BAD)/6_final_se.v
 	$(call expect_failure,WORK_DIR=$(BAD)/scan_shift tests/scan_shift.sh $(BAD)/6_final_se.v,scan-shift-bad)
 
+# A hold uncertainty of 100 ps added to the constraints, which no SRAM input can meet
+sram-hold-bad: views
+	@mkdir -p $(BAD)
+	(cat constraints/func.sdc; echo 'set_clock_uncertainty -hold 100 [all_clocks]') > $(BAD)/func_hold.sdc
+	$(call expect_failure,CORNER=FF SDC_FILE=$(BAD)/func_hold.sdc $(OPENROAD) flow/report_sram_hold.tcl,sram-hold-bad)
+
 # Reset synchronizers whose asynchronous set and reset are tied off
 four-state-bad:
 	@mkdir -p $(BAD)
@@ -133,7 +144,7 @@ four-state-bad:
 
 backend-checks-bad:
 	@status=0; \
-	for check in check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad; do \
+	for check in check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
