@@ -105,7 +105,7 @@ Each reset port asserts asynchronously and is released through a two-stage synch
      - Effect
    * - core_rst_n
      - 4 cfg_clk cycles (8 core_clk cycles), with both clocks running
-     - Every register of the core_clk and cfg_clk logic returns to its reset value: RUN and every other register below, the bank roles (bank 0 committed), the element table parity (table 0), the step and update counts, the source vector, the region pattern, and the probe buffer, whose frames are lost. step_in_ready, probe_valid, irq and every AXI4-Lite ready and valid output are 0 while it is low. SRAM contents are kept, except that a word whose write was under way at the assertion may hold either its old or its new value.
+     - Every register of the core_clk and cfg_clk logic returns to its reset value: RUN and every other register below, the bank roles (bank 0 committed), the element table parity (table 0), the step and update counts, the source vector, the region pattern, and the probe buffer, whose frames are lost. step_in_ready, probe_valid, irq and every AXI4-Lite ready and valid output are 0 while it is low, and probe_last is 0 from the first core_clk rising edge while it is low. SRAM contents are kept, except that a word whose write was under way at the assertion may hold either its old or its new value.
    * - fab_rst_n
      - 4 fab_clk cycles, with fab_clk running
      - The pass-through control stages clear. pt_out_ctrl is 0 while fab_rst_n is low and until two fab_clk rising edges after the release have passed. pt_out_data is not reset and always follows pt_in_data two fab_clk edges later.

@@ -404,9 +404,18 @@ module srs_probe
     end
   end
 
+  // probe_last is a control output and is reset with probe_valid; probe_data is not reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_last <= 1'b0;
+    end else if (pop) begin
+      probe_last <= queue[queue_read][64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {probe_last, probe_data} <= queue[queue_read];
+      probe_data <= queue[queue_read][63:0];
     end
   end
 
