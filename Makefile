@@ -6,6 +6,7 @@ YOSYS      ?= yosys
 OPENROAD   ?= openroad -no_init -exit
 SIGNOFF    ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_FLAGS ?=
 SHELL      := /bin/bash
 
 design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("$(1)", [])))' 2>/dev/null)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in writing it and who worked only from the requirements and the plan. They worked concrete cases through it and kept only faults they could show. A second reading of the plan and the requirements later added five cases (rows 13 to 17). Every fix below is in the specification or the interface note, and each row names the test or run that covers it. A test that is not yet in place is marked as open.
+The faults below were found in the plan before design work, by working concrete cases through the plan and the requirements; only faults that a case could show are kept. A second reading of the plan and the requirements later added five cases (rows 13 to 17). Every fix below is in the specification or the interface note, and each row names the test or run that covers it. A test that is not yet in place is marked as open.
 
 .. list-table::
    :header-rows: 1

@@ -7,12 +7,14 @@
 
 CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP)
 ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP)
-FINAL_INPUTS  = $(B)/5_route.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
+ECO_INPUTS    = $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP)
+FINAL_INPUTS  = $(B)/5_eco.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
 VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc $(SETUP)
 CLOCK_REPORT_INPUTS = $(B)/4_cts.odb flow/report_clocks.tcl constraints/func.sdc $(SETUP)
 
 $(eval $(call key_rule,4_cts,$(CLOCK_INPUTS)))
 $(eval $(call key_rule,5_route,$(ROUTE_INPUTS)))
+$(eval $(call key_rule,5_eco,$(ECO_INPUTS)))
 $(eval $(call key_rule,6_final,$(FINAL_INPUTS)))
 $(eval $(call key_rule,6_views,$(VIEWS_INPUTS)))
 $(eval $(call key_rule,4_clock_reports,$(CLOCK_REPORT_INPUTS)))
@@ -64,12 +66,11 @@ final-clock-reports: views
 	  grep -E "^$$corner " $(LOGS)/6_clocks_$$corner.log; \
 	done
 
-# One round on the sign-off parasitics of the last run, which rewrites 6_final and its views.
-eco: $(B)/6_final.odb
-	$(call TIME,6_eco) $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || (tail -20 $(LOGS)/6_eco.log; exit 1)
-	SOURCE_DB=$(B)/6_eco.odb $(OPENROAD) flow/finish.tcl > $(LOGS)/6_eco_finish.log 2>&1 || (tail -20 $(LOGS)/6_eco_finish.log; exit 1)
-	@grep -E '^eco:|^worst slack' $(LOGS)/6_eco.log
-	$(MAKE) --no-print-directory views
+# The ECO stage: repairs on the routed database with extracted parasitics, routed incrementally
+eco: $(B)/5_eco.odb
+$(B)/5_eco.odb: $(B)/5_eco.key
+	$(call TIME,5_eco) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
+	@grep -E '^eco:|^worst slack|^tns' $(LOGS)/5_eco.log
 
 # PROJECT CHECKS
 check-slvt: $(B)/6_final.odb
@@ -154,7 +155,7 @@ backend-checks-bad:
 # command and the project's own checks. Every check runs, and any failure fails the target.
 signoff: final views final-clock-reports congestion-map
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	exit $$status

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # SESSION
+# The ECO stage runs on the routed database. Setup is read at SS and hold at FF, on
+# parasitics extracted from the routed wires, and the edits are routed incrementally.
+set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$build_dir/5_route.odb"}]
+set target_db [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$build_dir/5_eco.odb"}]
 set_thread_count $threads
 define_corners SS FF
 foreach corner {SS FF} {
@@ -8,7 +12,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/6_final.odb
+read_db $source_db
 source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use *_ASAP7_75t_R]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,19 +21,28 @@ source $root_dir/constraints/func.sdc
 foreach clock [all_clocks] { set_propagated_clock $clock }
 set block [ord::get_db_block]
 
-# SIGN-OFF PARASITICS
-# The SPEF of the last sign-off run at each corner. A flat layout's names may hold a slash,
-# so the reader takes the divider that the file states.
-set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "$root_dir/build/signoff/$design"}]
-foreach corner {SS FF} {
-  set spef $signoff_dir/parasitics/$corner.spef
-  if {![file exists $spef]} {
-    error "eco: no sign-off parasitics $spef, run signoff first"
+# EXTRACTION
+# The kit's extraction rules serve both corners. The extractor takes via resistance from the
+# technology's cut layers, which the LEF leaves at zero, so the platform's via values
+# (setRC.tcl, in kilohms) are set on them first. Sign-off's parasitics showed 547 pins over
+# the slew limit and -11.7 ps of setup at SS (R08) where the flow's estimates showed none.
+proc extract_routed {} {
+  set tech [ord::get_db_tech]
+  set rc [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $rc] \n] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+      [$tech findLayer $via] setResistance [expr {1000.0 * $kohms}]
+    }
   }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
+  close $rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::build_dir/eco_[pid].spef
+  write_spef $spef
+  foreach corner {SS FF} { read_spef -corner $corner $spef }
+  file delete $spef
 }
+extract_routed
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -48,10 +61,21 @@ remove_fillers
 set before [cell_states]
 
 # EDITS
+# Tie cells: synthesis keeps a constant carry into each multiply-add's product adder, and one
+# tie-low cell drove 120 pins there (0.43 ns of slew at SS in R08), so each load gets its own.
+# Slew and capacitance keep a margin for what this extraction and sign-off's may differ by.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 8 -repair_tns 100
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set_dont_use $delay_cells
 
 # LEGALIZATION
 # Unchanged cells are locked, so only new and resized cells move.
@@ -80,6 +104,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# A net that the edits left with fewer than two pins, such as a tie net whose loads moved to
+# new tie cells, loses its wires as well.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { dict set touched [$net getName] $net }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -101,4 +131,13 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $build_dir/6_eco.odb
+write_db $target_db
+
+# RESULT
+# The routed edits are extracted again, as in the first step.
+extract_routed
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
