@@ -123,7 +123,7 @@ Runs
      - every word of every table written three times with different data and read back after the third pass, register reset values and access types, byte strobes, DECERR, SLVERR with RUN set, WR on a register and a table word, then steps that leave bank 1 and then bank 2 committed, each followed by byte-strobe writes and reads of a Z word in every lane
      - plain
    * - sources
-     - SOURCE_BEATS 8, all sources on one node, repeats within a beat and in consecutive beats, nodes 0 and above 32, then sources that drive a phase voltage near 2^96, sums that flush to zero and overflow, infinities and NaN, a companion with G = +inf, and updates with a zero and a NaN denominator
+     - SOURCE_BEATS 8, all sources on one node, repeats within a beat and in consecutive beats, nodes 0 and above 32, then sources that drive a phase voltage near 2^96, sums that flush to zero and overflow, infinities and NaN, a companion with G = +inf, and updates with a zero and a NaN denominator. Before the large sources, nodes 20 to 25 get unit rows of Z, and devices 16 and 17 see a drop of 1 + 2 ulp less 1 while devices 18 and 19 see a drop exactly equal to v_f = 1 V
      - random gaps between beats
    * - framing
      - back-to-back packets with a region change and then a gate change, packets whose last comes early, late or much later, STATUS.FRAMING read and cleared, RUN cleared inside a misframed packet, a late last with SOURCE_BEATS 0
@@ -293,14 +293,6 @@ We ran both checks with ``-j 4`` on patched copies as for the first column above
 
 The tests added for the survivors are the spread of the inverter over the lanes (read data of lane 2 bank 2, the raw gather of lane 3 and its slot index), the region fields read back after a stop with a diode on (the write-back of odd devices), the sources near 2^96 and the NaN sources (the NaN test of the drop adder), the diodes with a negative v_f (the compare of two negative numbers), and the byte-strobe accesses with bank 1 and bank 2 committed (host strobes and writes in lanes 1 and 3). The edge products, the range-limit sums, G = +inf, the zero and NaN denominators, the update with g_on = g_off and the two framing cases were added for coverage.
 
-These mutants still survive:
-
-- ``srs_element`` ``write_drain[1]`` inverted ends the history drain one cycle early. The table is next read later than that, so no port shows it.
-- Nodes of the leading-zero counters in the evaluator's multiply-add (earlier copy), in the drop adder of an odd device and in the multiply-add of lane 1 (committed copy). Each needs a sum with one particular depth of cancellation in one particular unit, and the new current formula changes what the evaluator computes.
-- ``read_pending`` stuck at 1 and ``bank_ce`` stuck at 1 in a lane bank add macro reads whose data no output uses.
-- The busy term of a lane's clock gate and the enable of the evaluator's clock gate stuck at 1 only keep the gate open.
-- One mutant lies in the sequencer loop of the patched copy and has no counterpart in the RTL.
-
 What coverage does not reach:
 
 - The ``default`` branches of the state machines in ``srs_device_eval``, ``srs_element``, ``srs_sequencer`` and ``srs_table_port``, and the unused pass code in ``srs_lane``. No input reaches them. They are not excluded, because the RTL is still changing and an exclusion that matches nothing fails the check.
@@ -310,6 +302,30 @@ What coverage does not reach:
 - Waits on pair_ready in ``srs_device_eval`` and ``srs_element``, the settle wait on the adder in ``srs_sequencer``, the high half issued alone in ``srs_step_in`` and a lane tag without valid. The tile's own pacing decides these, and we found no input that reaches them.
 
 Random starts (``+verilator+rand+reset+2`` and ``+1``) were not tried after this change, and the gate-level runs were not tried.
+
+Survivors
+~~~~~~~~~
+
+The last mutant check of the committed RTL, with the default seed, left seven survivors. We applied each of the first two by hand to a copy of the RTL in the build folder and ran the bench on it. Both fail the sources run on the header of the step with the cancelling drops, and both pass the case file of the previous revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Outcome
+   * - ``srs_lzc`` of the drop adder of odd devices, level-1 node 4 (sum bits 5:4) stuck at 0
+     - Caught by sources. The drop of device 17 leaves only bit 4 of the sum, which the mutant reads as zero, so the device stays off and the header shows one update fewer.
+   * - ``s3_round_up`` stuck at 1 in the drop adder of odd devices
+     - Caught by sources. The drop of device 19 equals its v_f, and the mutant rounds it one unit up, so the device turns on.
+   * - ``srs_element`` ``write_drain[1]`` inverted
+     - Stays. The history update reports done one cycle early, so step_in_ready can rise one cycle sooner. The last write has reached the macro by then, and the next source build reads model 0 first. The interface note gives no time for that rise, so the bench has nothing to hold it to.
+   * - ``read_pending`` stuck at 1 in a lane bank wrapper
+     - Stays. The output register then loads the macro output at every edge, but the macro holds its output between reads, so the register holds the same word.
+   * - ``bank_read`` stuck at 1 in the chip enable of a lane bank
+     - Stays. The bank reads in every cycle that its clock runs without a write or a host access. The lane takes read data only in the cycles that its read tags mark, and a host access holds off the unit port until its word is staged, so no result changes.
+   * - busy term of a lane's clock gate, enable of the evaluator's clock gate, both stuck at 1
+     - Stay. The gate stays open. Every register behind it that holds state has its own load condition, and the pipeline registers that load at every edge are refilled before their values are used, so only power changes.
 
 Not checked
 -----------

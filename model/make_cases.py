@@ -735,6 +735,41 @@ def run_sources():
             case.packet(pwm_gates(n, 6, 60, rng=rng), [value() for _ in range(16)])
             n += 1
 
+    # Nodes 20 to 25 get unit rows of Z, so each voltage equals its source. Devices 16 and 17 see
+    # 1 + 2 ulp less 1, which leaves only bit 4 of the drop adder's sum and must turn them on, and
+    # devices 18 and 19 see a drop exactly equal to v_f, which must leave them off.
+    case.label("cancelling drops and drops equal to v_f")
+    case.drain()
+    case.stop()
+    nodes = [20, 21, 22, 23, 24, 25]
+    for node in nodes:
+        case.write(srs.Z_BASE + 4 * 33 * (node - 1), fp32.ONE)
+    half = f32(0.5)
+    records = [srs.device_record(fp32.ONE, half, fp32.ZERO, 20, 21, srs.DIODE, 0),
+               srs.device_record(fp32.ONE, half, fp32.ZERO, 22, 23, srs.DIODE, 0),
+               srs.device_record(fp32.ONE, half, fp32.ONE, 24, 0, srs.DIODE, 0),
+               srs.device_record(fp32.ONE, half, fp32.ONE, 25, 0, srs.DIODE, 0)]
+    words = list(case.tile.device_words[:32])
+    words[8] = records[0] | (records[1] << 128)
+    words[9] = records[2] | (records[3] << 128)
+    case.load_devices(words)
+    case.write(srs.SOURCE_BEATS, 3)
+    for i, node in enumerate(nodes):
+        case.write(srs.SOURCE_NODE + 4 * i, node)
+    case.write(srs.PROBE_NODE_MASK, 0x000F | pair_mask(nodes))
+    case.write(srs.PROBE_DEVICE_MASK, 0x033F)
+    case.start()
+    case.packet(pwm_gates(n, 6, 60), [0x3F800002, fp32.ONE] * 2 + [fp32.ONE] * 2)
+    assert case.tile.pattern >> 16 & 0xF == 0x3
+    case.drain()
+    case.stop()
+    words[8] = words[9] = 0
+    case.load_devices(words)
+    case.write(srs.SOURCE_BEATS, 8)
+    case.write(srs.PROBE_NODE_MASK, 0x000F)
+    case.write(srs.PROBE_DEVICE_MASK, 0x003F)
+    case.start()
+
     # A phase voltage near 2^96 (exponent field 0xDF), then infinities and NaN, which stay in the
     # histories for the rest of the run
     case.label("huge and non-finite sources")
