@@ -64,7 +64,6 @@ set before [cell_states]
 # Tie cells: synthesis keeps a constant carry into each multiply-add's product adder, and one
 # tie-low cell drove 120 pins there (0.43 ns of slew at SS in R08), so each load gets its own.
 # Slew and capacitance keep a margin for what this extraction and sign-off's may differ by.
-global_route -start_incremental
 foreach tie [list $tie_low $tie_high] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
@@ -91,30 +90,22 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# TOUCHED NETS
-# A net loses its wires when any of its cells is new, resized or moved.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-# A net that the edits left with fewer than two pins, such as a tie net whose loads moved to
-# new tie cells, loses its wires as well.
+# ROUTES
+# Incremental routing of the edits on this database routed every net again over its old wires
+# (R08 trial: 1,350,079 violations in the first iteration), so the signal wires are removed
+# and the design is routed again with the route stage's settings. Supply nets keep their wires.
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { dict set touched [$net getName] $net }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+set congestion_report $report_dir/eco_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "eco: global routing left overflow, see $congestion_report"
 }
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ROUTE AND FILL
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
