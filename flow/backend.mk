@@ -38,7 +38,7 @@ $(B)/reports/4_clocks.done: $(B)/4_clock_reports.key
 route: $(B)/5_route.odb
 $(B)/5_route.odb: $(B)/5_route.key
 	$(call TIME,5_route) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
-	@grep -E 'Total overflow|^worst slack|^tns|Number of violations' $(LOGS)/5_route.log | tail -8
+	@grep -E 'Total overflow|^worst slack|^tns|^route:' $(LOGS)/5_route.log | tail -8
 
 final: $(B)/6_final.odb
 $(B)/6_final.odb: $(B)/6_final.key

@@ -73,10 +73,13 @@ detailed_route \
   -output_drc $report_dir/5_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+# The ECO stage removes every signal wire after its repairs and routes again, and it fails on
+# any violation. Violations left here only touch the parasitics that the ECO stage extracts, so
+# they are reported and the stage goes on.
 set violations [detailed_route_num_drvs]
+puts "route: detailed routing ended with $violations violations"
 if {$violations} {
   write_db $build_dir/5_route_violations.odb
-  error "route: detailed routing ended with $violations violations, see $report_dir/5_route_drc.rpt"
 }
 
 # FILL
