@@ -41,7 +41,7 @@ The faults below were found in the plan before design work, by working concrete 
      - core_rst_n falls during an update pass. The gate-enable flops clear and close the gate, so the bank write enable keeps its mid-pass value, and the first edge after reset writes stale data, possibly into the bank that is now committed.
      - high
      - Every gate is forced open while its unit's reset is asserted, and the minimum reset length counts the gated pipelines.
-     - Bench run reset_core (core_rst_n at its minimum length from the first evaluation to the end of an update pass, then a full step against the model). CI samples one cycle in 16 with a moving offset, and tests/full_sweeps.sh in make signoff runs every cycle. Four-state simulation after each reset (open, with the first full pass).
+     - Bench run reset_core (core_rst_n at its minimum length from the first evaluation to the end of an update pass, then a full step against the model). CI samples one cycle in 16 with a moving offset, and tests/full_sweeps.sh in make signoff runs every cycle. Four-state simulation of the RTL and the synthesized netlist after each reset (tests/four_state.sh in make signoff). It found probe_last unknown after core_rst_n in R08, which the RTL now resets.
    * - 7
      - With a plain two-flop synchronizer and synchronous resets, core_rst_n clears the core only at edge 3 and the cfg side at edge 6, so beats and AXI writes are accepted while the port is low and are then lost.
      - high
@@ -66,12 +66,12 @@ The faults below were found in the plan before design work, by working concrete 
      - The middle band is about 437 M6 tracks, or 324 in the refit, and the power via stacks block about a quarter. 276 pass-through wires do not fit beside the broadcast and the gathers.
      - medium
      - The pass-through runs on M6 over the south macro row, and the middle band is left to the vector network. Each band's track budget counts the power vias.
-     - Global-route congestion of both revisions (open, with the first full pass).
+     - Global-route congestion map of the base revision from the routed database (runs/congestion_routed.png, flow/congestion_map.tcl): no overflow, and no gcell outside the macros above 93% in the middle band or over the south macro row (R08). The refit revision is open.
    * - 12
      - Every fakeram7_256x32 pin is on one vertical edge on M4, so no bank faces the middle band, and each bank needs a channel for about 74 registers and 210 hold buffers.
      - medium
      - The north banks of a lane stand FN and N around a shared channel of about 6 um, and the south bank faces the same channel's line, inside a 34 um lane strip.
-     - Floorplan check in CI (macro orientations and channels). Hold at FF on every SRAM input after routing (open, with the first full pass).
+     - Floorplan check in CI (macro orientations and channels). Hold at FF on every SRAM input after routing (flow/report_sram_hold.tcl in make signoff): at least 6.9 ps on all 16 macros in R08. The floorplan check also holds every macro pin on an M4 track.
    * - 13
      - A step turns device 0 on, and the device table still says off. The host stops, changes the cap and restarts. The region register reloads off against a Z that holds g_on, and the next evaluation applies g_on - g_off a second time.
      - high

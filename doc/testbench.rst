@@ -200,108 +200,25 @@ The workload run prints two figures:
 Results
 -------
 
-We ran ``signoff run signoff/kokopu_srs.toml --only bench -j 4``. The times below are the simulator's wall time per run on a shared machine. The first column is from a copy of the committed RTL with one line changed in ``srs_device_eval``, where the RTL fails (see below), and two part-select writes in ``srs_sequencer`` rewritten as loops, run with the case files of the previous current formula, so that every run passes. The second is the RTL and case files as they stand.
+The whole sign-off run R08 (see ``runs/``) ran every bench run on the RTL of commit 526ff58, in 9.7 s of simulation. All passed, with quiet_step_cycles 324 and pass_cycles 321. Coverage reached 99.2% of lines and 97.9% of branches, and the mutant check caught 90% of all mutants and 80% of the control mutants, against bars of 85% and 70%. The gate-level runs passed on the synthesized and the final netlist from three random starts and from all ones.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 20 48
+``tests/full_sweeps.sh`` passed on the RTL with the reset of ``probe_last`` (R09), which takes every cycle of the reset_core and run_stop ranges. With one expected beat changed in a copy of ``run_stop.txt`` in the build folder, it printed ``full_sweeps: FAIL run_stop`` and exited with 1.
 
-   * - Run
-     - Seconds, all passing
-     - Seconds, as they stand
-     - Note
-   * - workload
-     - 0.8
-     - fail
-     - quiet_step_cycles 322, pass_cycles 319, 38 steps measured
-   * - tables
-     - 1.8
-     - 2.1
-     -
-   * - sources
-     - 0.8
-     - fail
-     -
-   * - framing
-     - 0.5
-     - 0.5
-     -
-   * - backpressure
-     - 0.5
-     - 0.9
-     - The first beat was refused for 600 cycles with 245 of the 256 words owed.
-   * - cap
-     - 0.7
-     - fail
-     -
-   * - run_stop
-     - 3.4
-     - 2.1
-     - 104 of the 1,665 stop points
-   * - reset_core
-     - 1.5
-     - 0.9
-     - 24 of the 377 reset points in a step, 91 AXI4-Lite transactions cut by a reset
-   * - reset_fab
-     - 1.1
-     - 0.6
-     -
-
-The runs take 11.0 s together where all pass, against the 40 s that the sign-off command allows. Before this change they took about 126 s at about 25,000 core_clk cycles a second, and 40 s on a faster RTL of the same function. The cases went from about 2.7 million to about 0.9 million core_clk cycles:
-
-- The first load of each run (about 28,000 cycles, at 21 cycles for each table access) writes every word once, and later reloads write only the words that differ.
-- The tables run reads every word back after the third pass only.
-- The workload runs 38 steps, the sweeps are sampled (above), and each sweep iteration leaves the registers at their reset values with SOURCE_BEATS 0.
-
-The bench's own work per cycle is small. The case files are read once, in about 30 ms, and dropping the random data on idle inputs saved about 1% of the instructions in a profile of a short run. Most of the time is spent in the design's multiply-add units, which are evaluated at every clock edge.
-
-``tests/full_sweeps.sh`` passed on the RTL as it stands, in 41 s with the build. With one expected beat changed in a copy of ``run_stop.txt`` in the build folder, it printed ``full_sweeps: FAIL run_stop`` and exited with 1.
-
-The RTL as it stands fails workload, sources and cap on the current of an odd-numbered device that is on. The value is g_off times the voltage where the region is on (cap, case line 1414, device 3: seen ``2ff2ad35``, expected ``3ee2029c``). The case files now follow the current formula of the specification, section Solver arithmetic, Evaluation, mul(g_R, add(v, neg(v_R))). That changes 42 device-current beats in workload and sources by one or a few units in the last place, and the RTL still computes the previous formula, so those beats fail as well.
+Most of the simulation time is spent in the design's multiply-add units, which are evaluated at every clock edge. The cases keep it short: the first load of each run writes every word once and later reloads write only the words that differ, the tables run reads every word back after the third pass only, the workload runs 38 steps, and the sweeps are sampled.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-Neither check runs on the RTL as it stands. Coverage stops at the failing workload run. The mutant check stops earlier, because the RTL as Yosys reads it fails every run with a region change in a device word other than the first. The writes ``pattern[2*decision_word +: 2] <=`` and ``changed[2*decision_word +: 2] <=`` in ``srs_sequencer`` become a part-select with a negative base in the Verilog that Yosys writes, and Verilator reads that as 0. Rewritten as a loop over the word with an equality compare, both writes survive the round trip.
-
-We ran both checks with ``-j 4`` on patched copies as for the first column above, one taken earlier in the day and one of the committed RTL, whose rewritten leading-zero counters give a partly different draw.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 31 23 23 23
-
-   * - Check
-     - Earlier copy, before the added tests
-     - Earlier copy, after
-     - Committed copy, after
-   * - mutants, all (bar 26 of 30)
-     - 22 caught
-     - 28 caught
-     - 27 caught
-   * - mutants, control (bar 14 of 20)
-     - 13 caught
-     - 15 caught
-     - 15 caught
-   * - coverage, lines (bar 90%)
-     - 98.0%
-     - 99.2%
-     - 99.2%
-   * - coverage, branches (bar 90%)
-     - 96.6%
-     - 98.2%
-     - 98.2%
-
-The tests added for the survivors are the spread of the inverter over the lanes (read data of lane 2 bank 2, the raw gather of lane 3 and its slot index), the region fields read back after a stop with a diode on (the write-back of odd devices), the sources near 2^96 and the NaN sources (the NaN test of the drop adder), the diodes with a negative v_f (the compare of two negative numbers), and the byte-strobe accesses with bank 1 and bank 2 committed (host strobes and writes in lanes 1 and 3). The edge products, the range-limit sums, G = +inf, the zero and NaN denominators, the update with g_on = g_off and the two framing cases were added for coverage.
+The tests added for earlier survivors are the spread of the inverter over the lanes (read data of lane 2 bank 2, the raw gather of lane 3 and its slot index), the region fields read back after a stop with a diode on (the write-back of odd devices), the sources near 2^96 and the NaN sources (the NaN test of the drop adder), the diodes with a negative v_f (the compare of two negative numbers), and the byte-strobe accesses with bank 1 and bank 2 committed (host strobes and writes in lanes 1 and 3). The edge products, the range-limit sums, G = +inf, the zero and NaN denominators, the update with g_on = g_off and the two framing cases were added for coverage.
 
 What coverage does not reach:
 
 - The ``default`` branches of the state machines in ``srs_device_eval``, ``srs_element``, ``srs_sequencer`` and ``srs_table_port``, and the unused pass code in ``srs_lane``. No input reaches them. They are not excluded, because the RTL is still changing and an exclusion that matches nothing fails the check.
 - ``srs_axil`` leaving ACCEPT without a transaction, which needs a master that withdraws valid before ready.
-- ``srs_reset_sync`` with scan_mode at 1, which the scan shift simulation covers.
+- ``srs_reset_sync`` with scan_mode at 1. The bench holds scan_mode at 0, and only the scan shift simulation runs with it at 1.
 - The update count saturating at 255, which needs 256 updates in one step (about 85,000 cycles), and a quotient overflow in ``srs_fp_div``.
 - Waits on pair_ready in ``srs_device_eval`` and ``srs_element``, the settle wait on the adder in ``srs_sequencer``, the high half issued alone in ``srs_step_in`` and a lane tag without valid. The tile's own pacing decides these, and we found no input that reaches them.
 
-Random starts (``+verilator+rand+reset+2`` and ``+1``) were not tried after this change, and the gate-level runs were not tried.
 
 Survivors
 ~~~~~~~~~

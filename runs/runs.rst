@@ -76,5 +76,25 @@ Runs
      - 0
      -
      - 16,054 placed
+   * - R08
+     - 18e4dfb, netlist of 526ff58
+     - GDS, whole sign-off run
+     - -11.7 ps (SS, sign-off)
+     - -0.087 ns
+     - -0.4 ps (FF, sign-off)
+     - 0
+     - 0
+     - 16,826 final, 48.9%
+   * - R09
+     - 97a81c6
+     - GDS after ECO, whole sign-off run
+     - +13.8 ps (SS, sign-off)
+     - 0
+     - +3.7 ps (FF, sign-off)
+     - 0
+     - 0
+     - 16,911 final, 49.1%
 
-Placed figures are at SS with ideal clocks and estimated parasitics. R05's figures come from the flow's own timing on the routed database, not from ``signoff``.
+Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
+
+``runs/signoff.csv`` holds R09's main figures, as ``signoff run --record`` wrote them; the sign-off command's record check compares later runs with it.
