@@ -90,6 +90,9 @@ Figures of the run, with the project's own checks on the same database:
 
 The scan shift through all eight chains, the four-state simulations of the RTL and the synthesized netlist, the full sweeps, the utilization, SLVT and SRAM hold checks passed, and each failed as expected on its broken input (``make backend-checks-bad``). The cfg_clk tree arrives about 24 ps ahead of core_clk at every corner after routing, against 4 ps after the tree stage. The timing passes with it, but the pair is not balanced as the clock plan intends, and the tree stage's clock wire estimate is the likely cause; this was not looked into further.
 
-The verdict is FAIL rather than OPEN because ``signoff/pending`` was written after the run had started. A second whole run with the pending list in place was started afterwards; its verdict is in the README.
+The verdict is FAIL rather than OPEN because ``signoff/pending`` was written after the run had started. A second whole run on the same database, with the pending list in place, ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN kokopu_srs (not signed off): 27 passed; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not done in this run: a second repair round on the rerouted wires, and the refit revision. ``make signoff`` was not run as one command from a clean checkout. Its steps ran as ``make route`` (which stopped on the violation above), the fill section by hand, ``make final``, the sign-off command, and ``make views final-clock-reports congestion-map backend-checks``.

@@ -6,7 +6,7 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 
 ## Targets and results
 
-Not signed off. The base revision has been taken to GDS and through a whole `signoff run` in both modes at SS, TT and FF: R08 on the netlist of commit 526ff58, and R09 on the current RTL with the ECO stage (commit 97a81c6). What still fails stands in `signoff/pending`. Figures name the run (records in `runs/`).
+Not signed off. The base revision has been taken to GDS and through a whole `signoff run` in both modes at SS, TT and FF: R08 on the netlist of commit 526ff58, and R09 on the current RTL with the ECO stage (commit 97a81c6). What still fails stands in `signoff/pending`, and a second whole run of R09's database with that list in place ended `SIGNOFF OPEN kokopu_srs (not signed off): 27 passed; open: rtl, electrical`. Figures name the run (records in `runs/`).
 
 | Target | Measured | Run |
 | --- | --- | --- |
