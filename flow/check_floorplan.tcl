@@ -64,6 +64,20 @@ set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core
 lassign [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]] \
   die_x0 die_y0 die_x1 die_y1
 
+# OUTLINE
+# Die and core are the revision's fixed boxes (specification, Floorplan), to the database unit.
+set expected_die [list 0 0 $die_width $die_height]
+set expected_core [list $outline_margin $outline_margin \
+  [expr {$outline_margin + $core_width}] [expr {$outline_margin + $core_height}]]
+set outline_ok 1
+foreach have [list $die_x0 $die_y0 $die_x1 $die_y1 {*}$core_box] want [concat $expected_die $expected_core] {
+  if {round($have * $dbu) != round($want * $dbu)} { set outline_ok 0 }
+}
+rule outline $outline_ok [format "%s: die %.3f x %.3f um, core %.3f x %.3f um at %.2f um (fixed die %.3f x %.3f)" \
+  $revision [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+  [expr {[lindex $core_box 2] - [lindex $core_box 0]}] [expr {[lindex $core_box 3] - [lindex $core_box 1]}] \
+  [lindex $core_box 0] $die_width $die_height]
+
 # MACROS
 set macros {}
 set problems {}
@@ -172,7 +186,7 @@ rule utilization [expr {$utilization >= 45 && $utilization <= 55}] \
 
 # PINS
 # A pin belongs to the edge it lies on, and each interface to one edge.
-set refit_depth [expr {0.1 * $free / ([lindex $core_box 2] - [lindex $core_box 0])}]
+set refit_depth $north_strip
 set refit_halos {}
 foreach box $halos {
   lassign $box x0 y0 x1 y1

@@ -9,34 +9,19 @@ set block [ord::get_db_block]
 # SCAN FLOPS
 source $flow_dir/scan.tcl
 
-# CORE SIZE
-# Standard cells, scan flops in, are to fill half of the core left free of macros and halos
-# once the design is routed. On top of this netlist the allowance is 12%:
-#   taps at every 25 um of each row and at row ends        2%
-#   port buffers and design repair at placement            2%
-#   hold buffers, about five on each of the 988 SRAM inputs
-#     that need 50 ps of hold at every corner               4.5%
-#   clock tree                                             1%
-#   timing repair                                          2.5%
-# ASAP7 blocks of this size have grown 8 to 24% from the scan netlist to routing, the more
-# the further timing was missed. Placed, the design shows about 50 * 1.04 / 1.12 = 46%.
-set growth 0.12
+# OUTLINE
+# The die and core boxes are fixed (setup.tcl), so a netlist change no longer moves them.
+# The specification's floorplan section gives their derivation from the first synthesis.
+set margin $outline_margin
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $flow_dir/macros.tcl
 set cell_area [standard_cell_area $block]
-set needed_free [expr {$cell_area * (1 + $growth) / $target_utilization}]
-set margin 1.08                    ;# die edge to core, 4 rows and 20 sites
-set blocked 10000.0
-foreach pass {1 2 3} {
-  set core_height [expr {ceil(sqrt(($needed_free + $blocked) / 2) / 0.27) * 0.27}]
-  set core_width [expr {ceil(2 * $core_height / 0.054) * 0.054}]
-  initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-  source $flow_dir/macros.tcl
-  set blocked [union_area [halo_boxes $block $macro_halo]]
-}
+set blocked [union_area [halo_boxes $block $macro_halo]]
 set free [expr {$core_width * $core_height - $blocked}]
-puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, macros and halos %.0f um2, free %.0f um2, %.1f%% now" \
-  $cell_area $core_width $core_height $blocked $free [expr {100 * $cell_area / $free}]]
+puts [format "floorplan: %s outline, die %.3f x %.3f um, core %.3f x %.3f um, macros and halos %.0f um2, free %.0f um2, cells %.0f um2, %.1f%% now" \
+  $revision $die_width $die_height $core_width $core_height $blocked $free $cell_area [expr {100 * $cell_area / $free}]]
 source $platform_dir/openRoad/make_tracks.tcl
 put_macro_pins_on_tracks
 

@@ -92,11 +92,8 @@ proc spread {names layer edge span} {
   }
 }
 
-# The shorter outline loses a tenth of the area left free of macros and halos.
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set free_area [expr {$core_area - [union_area [halo_boxes $block $macro_halo]]}]
-set refit_depth [expr {0.1 * $free_area / ([$core dx] / double($dbu))}]
+# The shorter outline gives up the northern strip (setup.tcl; specification, Floorplan).
+set refit_depth $north_strip
 puts [format "pins: refit strip %.2f um" $refit_depth]
 
 # WEST AND EAST

@@ -102,6 +102,23 @@ proc open_stage {db} {
 set macro_halo 1.0
 set target_utilization 0.50
 
+# OUTLINE
+# The base outline is fixed at the first routed database's die and core boxes; the
+# specification's floorplan section derives it. The refit (REVISION = north) gives up a strip
+# of 44 rows, 11.88 um, along the north edge. Figures are in microns; the core sits 1.08 um
+# (four rows, twenty sites) inside the die on every side.
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+set outline_margin 1.08
+set core_width 294.894
+set north_strip 11.88
+switch -- $revision {
+  base    { set core_height 147.42 }
+  north   { set core_height [expr {147.42 - $north_strip}] }
+  default { error "unknown revision $revision" }
+}
+set die_width [expr {$core_width + 2 * $outline_margin}]
+set die_height [expr {$core_height + 2 * $outline_margin}]
+
 # SHARED PROCEDURES
 # Area covered by a list of rectangles {x0 y0 x1 y1}, overlaps counted once.
 proc union_area {rects} {

@@ -19,6 +19,17 @@ read_slang --top $design --keep-hierarchy -D SYNTHESIS --ignore-assertions -j $t
 setattr -unset init
 hierarchy -check -top $design
 
+# REGISTER ARRAYS
+# Arrays of registers become flops word by word before the generic passes run. Those would
+# merge the write ports of adjacent words into wide ports, and the flops would then be named
+# after the wide words: the vector network's 32 words came out as vector[0][0..511] and
+# vector[1][0..511] (sign-off rtl check, R09), where the RTL has vector[0..31][0..31].
+yosys proc
+opt_clean
+memory -nomap -nowiden
+memory_map
+opt_clean
+
 # COARSE
 # Modules stay apart until the netlist is written, so every cell keeps its instance path.
 synth -top $design -booth -noabc -run :fine

@@ -97,3 +97,7 @@ max = 340
 [[goal]]
 figure = "bench_max_pass_cycles"
 max = 330
+
+[[goal]]
+figure = "die_area_um2"
+max = 44440
