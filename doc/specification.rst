@@ -221,7 +221,7 @@ Clocks and resets
      - asynchronous to both
      - 30 / 8 ps
 
-In the shift mode all three run at 10 ns. cfg_clk is an input so that the host and every tile take the same divided phase from the chip clock unit. Inside the tile cfg_clk and core_clk are one synchronous pair, and their trees are balanced against each other as well as within each. Registers on cfg_clk hold the host interface (``srs_axil``, ``srs_regs``), and their paths to and from core_clk registers are ordinary synchronous paths of one core_clk period. The status events that the core sends to the registers last two core_clk cycles, so exactly one cfg_clk edge takes each. The pass-through is the only logic on fab_clk.
+In the shift mode all three run at 10 ns. cfg_clk is an input so that the host and every tile take the same divided phase from the chip clock unit. Inside the tile cfg_clk and core_clk are one synchronous pair, and their trees are balanced against each other as well as within each. On the routed database, with extracted parasitics, the mean clock arrivals at the registers of the two clocks must differ by at most 10 ps at every corner. Registers on cfg_clk hold the host interface (``srs_axil``, ``srs_regs``), and their paths to and from core_clk registers are ordinary synchronous paths of one core_clk period. The status events that the core sends to the registers last two core_clk cycles, so exactly one cfg_clk edge takes each. The pass-through is the only logic on fab_clk.
 
 Reset assertion is asynchronous and release is synchronous (``srs_reset_sync``, two DFFASRHQNx1 cells outside the scan chains, bypassed by scan_mode). Every other register resets synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The cfg side's synchronizer takes the core side's synchronized reset, so the core side always leaves reset first. The minimum lengths (interface note, section Clocks and resets) cover the synchronizers' asynchronous assertion, one edge of each clock with every gate forced open, and a margin of two cycles of the slowest clock.
 
@@ -235,9 +235,9 @@ Floorplan
 
 The floor follows the data flow from west to east: step input and the element tables in the west, the lanes on either side of the centre, the device table and the vector network in the centre, and the probe buffer in the east. The pass-through crosses the south half from a register column at the west edge to one at the east edge.
 
-The outline is a rectangle of 2:1, long side east-west. Its size comes from the synthesized netlist, so that standard cells fill 50% of the core area left free of macros and their 1 um halos. We define that utilization as placed standard-cell area, taps and buffers included and fill excluded, over core area less macro and halo area, and ``flow/check_floorplan.tcl`` measures it. The floorplan script adds 12% to the scan netlist's cell area for taps (2%), port buffers and placement repair (2%), hold buffers on the 988 SRAM inputs (4.5%), the clock tree (1%) and timing repair (2.5%).
+The outline is a rectangle of 2:1, long side east-west. It was sized from the first routed netlist, so that standard cells fill 50% of the core area left free of macros and their 1 um halos, and it is now fixed: die 297.054 x 149.580 um (44,433 um2) with the core 1.08 um inside it on every side (294.894 x 147.420 um). A netlist change no longer moves the die, and the floorplan check fails on any other outline. We define that utilization as placed standard-cell area, taps and buffers included and fill excluded, over core area less macro and halo area, and ``flow/check_floorplan.tcl`` measures it. The derivation that gave the outline added 12% to the scan netlist's cell area for taps (2%), port buffers and placement repair (2%), hold buffers on the 988 SRAM inputs (4.5%), the clock tree (1%) and timing repair (2.5%).
 
-.. list-table:: Outline at commit 43a66ea
+.. list-table:: Derivation of the outline at commit 43a66ea
    :header-rows: 1
    :widths: 60 40
 
@@ -255,6 +255,16 @@ The outline is a rectangle of 2:1, long side east-west. Its size comes from the 
      - 44.6%
    * - North strip for the refit, a tenth of the free area
      - 11.89 um
+
+That derivation gave a core of 295.92 x 147.96 um. The first routed database (R09) was built on a later netlist, with a core of 294.894 x 147.420 um from the same rule, and the outline was fixed there. Its 34,850 um2 free of macros and halos also fixes the refit's strip: a tenth of it over the core width is 11.82 um, rounded up to 44 rows (11.88 um).
+
+Size
+~~~~
+
+The design is about 120,000 cells at LANES = 4 (119,687 at synthesis on the fixed RTL), against the 50,000 that the plan expected. Most of them are in the four lanes' FP32 multiply-adds. Two lanes would save 13% of the cells (106,625 against 122,320 at the first synthesis, R01) and halve the solve rate, and the step bound would then be missed, so four lanes are kept. Nothing was padded or left out to move the count.
+
+Placement
+~~~~~~~~~
 
 - The element tables stand stacked in the northwest corner and the probe buffer in the northeast corner, flush with the core edges.
 - Each lane is a strip of up to 34 um. Its two north banks stand FN and N on either side of a 6 um pin channel, and its south bank stands under the FN bank with its pins on the same channel line. The lane's registers and the hold buffers of the SRAM inputs sit in that channel, with the multiply-add below it in the middle band.

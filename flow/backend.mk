@@ -2,8 +2,9 @@
 # Included by the Makefile after its own stages, whose key scheme it follows. THREADS is
 # pinned there and reaches every stage through the environment.
 .PHONY: cts route final views eco signoff clock-reports final-clock-reports congestion-map \
-        check-slvt check-utilization scan-shift four-state sram-hold backend-checks \
-        check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad backend-checks-bad
+        check-slvt check-utilization scan-shift four-state sram-hold clock-pair backend-checks \
+        check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad \
+        backend-checks-bad
 
 CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP)
 ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP)
@@ -87,13 +88,24 @@ sram-hold: views
 	CORNER=FF $(OPENROAD) flow/report_sram_hold.tcl > $(LOGS)/sram_hold_FF.log 2>&1; status=$$?; \
 	  grep -E '^(FF|sram_hold:)' $(LOGS)/sram_hold_FF.log; exit $$status
 
+# Mean arrivals of core_clk and cfg_clk at their registers, on the routed database and its
+# extracted parasitics, one session a corner
+clock-pair: views
+	@status=0; \
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner DATABASE=$(B)/6_final.odb SPEF=$(B)/views/kokopu_srs.spef $(OPENROAD) flow/check_clock_pair.tcl \
+	    > $(LOGS)/clock_pair_$$corner.log 2>&1 || status=1; \
+	  grep -E "^$$corner +clock_pair " $(LOGS)/clock_pair_$$corner.log || tail -5 $(LOGS)/clock_pair_$$corner.log; \
+	done; \
+	exit $$status
+
 four-state: $(B)/1_synth.v
 	WORK_DIR=$(B)/four_state_rtl tests/four_state.sh rtl $(RTL_FILES)
 	WORK_DIR=$(B)/four_state_netlist tests/four_state.sh netlist $(B)/1_synth.v
 
 backend-checks:
 	@status=0; \
-	for check in check-slvt check-utilization scan-shift four-state sram-hold full-sweeps; do \
+	for check in check-slvt check-utilization scan-shift four-state sram-hold clock-pair full-sweeps; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -134,6 +146,15 @@ sram-hold-bad: views
 	(cat constraints/func.sdc; echo 'set_clock_uncertainty -hold 100 [all_clocks]') > $(BAD)/func_hold.sdc
 	$(call expect_failure,CORNER=FF SDC_FILE=$(BAD)/func_hold.sdc $(OPENROAD) flow/report_sram_hold.tcl,sram-hold-bad)
 
+# A source latency of 50 ps on cfg_clk, five times the limit, so that a balanced pair fails too.
+# The last line makes sure that the failure is the pair's and not a broken session.
+clock-pair-bad: views
+	@mkdir -p $(BAD)
+	(cat constraints/func.sdc; echo 'set_clock_latency -source 50 [get_clocks cfg_clk]') > $(BAD)/func_cfg_latency.sdc
+	$(call expect_failure,CORNER=SS DATABASE=$(B)/6_final.odb SPEF=$(B)/views/kokopu_srs.spef \
+	  SDC_FILE=$(BAD)/func_cfg_latency.sdc $(OPENROAD) flow/check_clock_pair.tcl,clock-pair-bad)
+	@grep -q '^SS   clock_pair FAIL core_clk' $(BAD)/clock-pair-bad.log || { echo "clock-pair-bad: no pair figure"; exit 1; }
+
 # Reset synchronizers whose asynchronous set and reset are tied off
 four-state-bad:
 	@mkdir -p $(BAD)
@@ -145,7 +166,7 @@ four-state-bad:
 
 backend-checks-bad:
 	@status=0; \
-	for check in check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad; do \
+	for check in check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

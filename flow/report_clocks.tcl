@@ -113,6 +113,69 @@ dict for {clock pins} $port_offsets {
     [dict size $pins] $worst $worst_pin]
 }
 
+# SINK GROUPS
+# A flop counts as gated when a clock gate stands anywhere between it and its port. The port
+# register row overlaps the two flop rows.
+set gated_nets {}
+proc is_gated {net} {
+  global gated_nets
+  set name [$net getName]
+  if {[dict exists $gated_nets $name]} { return [dict get $gated_nets $name] }
+  set gated 0
+  lassign [net_driver $net] kind driver
+  if {$kind eq "pin"} {
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG*    { set gated 1 }
+      BUF*    -
+      INV*    { set gated [is_gated [[$inst findITerm A] getNet]] }
+      default { error "clock net $name is driven by [[$inst getMaster] getName]" }
+    }
+  }
+  dict set gated_nets $name $gated
+  return $gated
+}
+
+set group_names {"ungated flops" "gated flops" "clock gates" "SRAMs" "port registers"}
+set group_times {}
+dict for {clock pins} $arrivals {
+  dict for {pin corners} $pins {
+    set group [expr {[is_gated [[sta::sta_to_db_pin $pin] getNet]] ? "gated flops" : "ungated flops"}]
+    dict lappend group_times [list $clock $group] [expr {1e12 * [lindex [dict values $corners] 0]}]
+  }
+}
+
+# The timer counts neither gates nor macros as sinks of the tree. Their clock pins are read one
+# by one, at the edge that they act on.
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == CLK"]
+set sram_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_register_clock"]
+foreach {group pins} [list "clock gates" $gate_pins "SRAMs" $sram_pins] {
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [expr {$group eq "SRAMs" ? [::clock_arrival::active_edge $vertex] : "rise"}]
+    if {$edge eq ""} { error "no active edge at [get_full_name $pin]" }
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+      dict lappend group_times [list $clock $group] [expr {1e12 * [lindex [dict values $corners] 0]}]
+    }
+  }
+}
+dict for {clock pins} $port_offsets {
+  dict set group_times [list $clock "port registers"] [dict values $pins]
+}
+
+line [format "%-4s %-9s %-15s %7s %9s %9s %9s %9s" $corner clock group sinks "min ps" "max ps" "mean ps" "skew ps"]
+foreach clock [lsort [dict keys $arrivals]] {
+  foreach group $group_names {
+    if {![dict exists $group_times [list $clock $group]]} {
+      line [format "%-4s %-9s %-15s %7d %9s %9s %9s %9s" $corner $clock $group 0 - - - -]
+      continue
+    }
+    lassign [summary [dict get $group_times [list $clock $group]]] count low high mean
+    line [format "%-4s %-9s %-15s %7d %9.1f %9.1f %9.1f %9.1f" $corner $clock $group $count $low $high $mean \
+      [expr {$high - $low}]]
+  }
+}
+
 # TOOL REPORTS
 close $report
 report_clock_skew -setup >> $report_dir/${stage}_clocks_$corner.txt

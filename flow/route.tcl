@@ -25,6 +25,16 @@ set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 
+# TIE CELLS
+# Synthesis keeps a constant carry into each multiply-add's product adder, and one tie-low cell
+# drove 120 pins there (0.43 ns of slew at SS, R08), so each load gets its own.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+detailed_placement
+
 # GLOBAL ROUTE
 # Routes are kept even with overflow, so that the report and the map show where it is. The
 # stage stops before detailed routing if any overflow is left, which the router reports only
@@ -49,8 +59,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
+# Slew and capacitance are repaired with a margin for what the extraction after detailed
+# routing adds: four nets reached 370 ps at SS once the ECO stage had routed them again (R09), and nets
+# over 150 um get repeaters whatever their slew.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 150
 repair_timing -setup -repair_tns 100
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
