@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # SESSION
 # The ECO stage runs on the routed database. Setup is read at SS and hold at FF, on
-# parasitics extracted from the routed wires, and the edits are routed incrementally.
+# parasitics extracted from the routed wires, and the design is routed again after the edits.
 set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$build_dir/5_route.odb"}]
 set target_db [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$build_dir/5_eco.odb"}]
 set_thread_count $threads
@@ -60,16 +60,78 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 
-# EDITS
-# Tie cells: synthesis keeps a constant carry into each multiply-add's product adder, and one
-# tie-low cell drove 120 pins there (0.43 ns of slew at SS in R08), so each load gets its own.
-# Slew and capacitance keep a margin for what this extraction and sign-off's may differ by.
-foreach tie [list $tie_low $tie_high] {
-  lassign $tie cell port
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation 1.0 $library/$cell/$port
+# CLOCK PAIR
+# The tree stage balances core_clk against cfg_clk on estimated wires. cfg_clk's long nets
+# (150 um from its port to the root, and 53 um behind a BUFx2 pad) came out about 30 ps faster
+# once extracted, and core_clk about 9 ps (R09), so the pair is balanced again here on the
+# routed clock wires, ahead of the repairs. New pads go on a net between two pads of the tree
+# stage's chain above all cfg_clk registers. That net is a short stub, so little is lost when
+# the split drops its extracted parasitics. Wire delay shrinks less than cell delay from SS to
+# FF, so the chain that leaves the smaller of the two gaps is kept.
+proc pair_gaps {} {
+  lassign [::clock_arrival::measure core_clk] - - core
+  lassign [::clock_arrival::measure cfg_clk] - - cfg
+  return [lmap corner {SS FF} {expr {1e12 * ([dict get $core $corner] - [dict get $cfg $corner])}}]
 }
-repair_design -slew_margin 15 -cap_margin 15
+
+proc gap_score {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+# The first net below the cfg_clk port that a pad drives and whose one load is a pad
+proc pad_stub {} {
+  set net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} { return "" }
+    set load [[lindex $loads 0] getInst]
+    lassign [net_driver $net] kind driver
+    if {$kind eq "pin" && [string match clock_pad* [[$driver getInst] getName]]
+        && [string match clock_pad* [$load getName]]} {
+      return [list $net $load]
+    }
+    set net [[$load findITerm Y] getNet]
+  }
+  return ""
+}
+
+set pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set gaps [pair_gaps]
+puts [format "eco: clock pair before, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" {*}$gaps]
+set stub [pad_stub]
+if {[tcl::mathfunc::min {*}$gaps] > 0 && $stub eq ""} {
+  puts "eco: clock pair, no pad stub on cfg_clk, left as it is"
+} elseif {[tcl::mathfunc::min {*}$gaps] > 0} {
+  lassign $stub stub_net stub_load
+  set stub_name [$stub_net getName]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [lmap value [$stub_load getLocation] {expr {double($value) / $dbu}}]
+  set best [list 0 "" [gap_score $gaps]]
+  set pads {}
+  for {set count 1} {$count <= 6} {incr count} {
+    set inst [insert_buffer -net $stub_name -buffer_cell [lindex $pad_buffers 0] \
+      -buffer_name clock_pair_pad -net_name clock_pair_net -location $location]
+    lappend pads [get_full_name $inst]
+    foreach cell $pad_buffers {
+      foreach name $pads { replace_cell $name $cell }
+      set score [gap_score [pair_gaps]]
+      if {$score < [lindex $best 2]} { set best [list $count $cell $score] }
+    }
+  }
+  lassign $best count cell score
+  set extra [lrange $pads $count end]
+  if {[llength $extra]} { remove_buffers {*}$extra }
+  set pads [lrange $pads 0 [expr {$count - 1}]]
+  foreach name $pads { replace_cell $name $cell }
+  set gaps [pair_gaps]
+  puts [format "eco: clock pair, %d pads of %s on %s, %.1f ps at SS, %.1f ps at FF" \
+    $count $cell $stub_name {*}$gaps]
+}
+
+# EDITS
+# Slew and capacitance keep a margin for the new wires of the edits, which are routed after
+# this repair.
+repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 8 -repair_tns 100
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
@@ -78,22 +140,27 @@ set_dont_use $delay_cells
 
 # LEGALIZATION
 # Unchanged cells are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_edits {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize_edits $before
 
 # ROUTES
 # Incremental routing of the edits on this database routed every net again over its old wires
-# (R08 trial: 1,350,079 violations in the first iteration), so the signal wires are removed
-# and the design is routed again with the route stage's settings. Supply nets keep their wires.
+# (R08 trial: 1,350,079 violations in the first iteration), and with the guides of untouched
+# nets cleared it stopped on a pin of an untouched net (DRT-1231). The signal wires are
+# therefore removed and the design is routed again with the route stage's settings. Supply
+# nets keep their wires.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -107,11 +174,82 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "eco: global routing left overflow, see $congestion_report"
 }
 
-# ROUTE AND FILL
+# The new global routes detour some nets that the repair above sized on the old wires, which
+# left 25 pins over the slew limit after R09's ECO stage. They are repaired once more on these
+# routes, with the same margin, before detailed routing.
+estimate_parasitics -global_routing
+set before [cell_states]
+file delete -force $report_dir/eco_congestion_repair.rpt
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 15
+legalize_edits $before
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_repair.rpt
+if {[file exists $report_dir/eco_congestion_repair.rpt] && [file size $report_dir/eco_congestion_repair.rpt] > 0} {
+  error "eco: the repair on global routes left overflow, see $report_dir/eco_congestion_repair.rpt"
+}
+
+# ROUTE
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[detailed_route_num_drvs]} {
   error "eco: detailed routing ended with [detailed_route_num_drvs] violations"
 }
+extract_routed
+puts "eco: after routing"
+puts [format "eco: clock pair after routing, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" {*}[pair_gaps]]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# FLAVOUR SWAPS
+# Each LVT cell has an SLVT twin of the same footprint and pin shapes, so a swap needs no new
+# wires and the extracted parasitics stay valid. The rest of the stage edits by swaps only.
+proc faster_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} { return "" }
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} { return "" }
+  return $master
+}
+
+# SLEW
+# A net still over the limit less 5% gets an SLVT driver. Pins are read from the violator
+# report, which lists each pin once with its slew.
+proc slew_violators {limit_ps} {
+  set_max_transition $limit_ps [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+set slew_limit_ps [expr {0.95 * 320}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set swapped 0
+  set stuck {}
+  foreach pin [slew_violators $slew_limit_ps] {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    lassign [net_driver $net] kind driver
+    if {$kind ne "pin"} { lappend stuck $pin; continue }
+    set inst [$driver getInst]
+    set twin [faster_twin $inst]
+    if {$twin eq ""} { lappend stuck $pin; continue }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  set stuck [lsort -unique $stuck]
+  puts "eco: slew pass $pass, $swapped drivers swapped to SLVT, [llength $stuck] pins left with no faster twin"
+  if {!$swapped} break
+}
+if {[llength $stuck]} { puts "eco: left over the margin: [lrange $stuck 0 19]" }
+
+# The Liberty limit applies again.
+set_max_transition 1e6 [current_design]
+
+# FILL
 set fill_cells {}
 foreach flavour $flavours {
   set tag [string map {VT ""} $flavour]
@@ -125,8 +263,6 @@ check_placement
 write_db $target_db
 
 # RESULT
-# The routed edits are extracted again, as in the first step.
-extract_routed
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
