@@ -105,8 +105,11 @@ ci-model:
 	$(PYTHON) model/make_cases.py --check
 	tclsh tests/check_models.tcl
 
+BENCH_THREADS ?= $(THREADS)
+
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	@mkdir -p $(LOGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) \
 	  --out build/signoff/ci_bench > $(LOGS)/ci_bench.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(LOGS)/ci_bench.log; exit $$status
 
@@ -114,12 +117,14 @@ ci-bench:
 full-sweeps:
 	tests/full_sweeps.sh
 
-# The README's test command.
+# The README's test command. The bench group shares no file with the flow and runs beside it,
+# on BENCH_THREADS cores while the flow has THREADS. The reports and checks on the placed
+# database then run side by side. Placement spends most of its time in a single-threaded
+# repair, which more threads would not shorten.
 ci:
 	@mkdir -p $(LOGS)
 	$(MAKE) --no-print-directory ci-model
-	$(MAKE) --no-print-directory ci-bench
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory --jobs=5 --keep-going --output-sync=target ci-bench ci-flow
 
 clean:
 	rm -rf $(B)
