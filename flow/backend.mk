@@ -10,7 +10,7 @@ CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP)
 ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP)
 ECO_INPUTS    = $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP)
 FINAL_INPUTS  = $(B)/5_eco.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
-VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc $(SETUP)
+VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 CLOCK_REPORT_INPUTS = $(B)/4_cts.odb flow/report_clocks.tcl constraints/func.sdc $(SETUP)
 
 $(eval $(call key_rule,4_cts,$(CLOCK_INPUTS)))
@@ -110,6 +110,16 @@ backend-checks:
 	done; \
 	exit $$status
 
+# PIN COMPARISON
+# Every port of the two revisions' final databases, written as a generated document.
+STA ?= sta -no_init -exit
+BASE_BUILD  ?= build/kokopu_srs
+NORTH_BUILD ?= build/kokopu_srs_north
+.PHONY: pin-comparison pin-comparison-bad views-bad
+pin-comparison:
+	BASE_DB=$(BASE_BUILD)/6_final.odb REFIT_DB=$(NORTH_BUILD)/6_final.odb PIN_TABLE=doc/pin_comparison.rst \
+	  $(OPENROAD) flow/compare_pins.tcl 2>&1 | grep -E '^(FAIL|pins:)'; exit $${PIPESTATUS[0]}
+
 # BAD INPUTS
 # Each check must fail on a broken copy of its input.
 BAD := $(B)/bad
@@ -164,9 +174,29 @@ four-state-bad:
 	$(call expect_failure,WORK_DIR=$(BAD)/four_state tests/four_state.sh rtl \
 	  $(patsubst rtl/srs_reset_sync.sv,$(BAD)/srs_reset_sync.sv,$(RTL_FILES)),four-state-bad)
 
+# A west pin 1 nm higher, a north pin a track short, an east pin in the strip, two north pins
+# swapped and one port removed
+pin-comparison-bad:
+	@mkdir -p $(BAD)
+	REFIT_DB=$(NORTH_BUILD)/6_final.odb BROKEN_DB=$(BAD)/6_final_pins.odb $(OPENROAD) flow/break_pins.tcl > $(BAD)/break_pins.log 2>&1
+	$(call expect_failure,BASE_DB=$(BASE_BUILD)/6_final.odb REFIT_DB=$(BAD)/6_final_pins.odb PIN_TABLE=$(BAD)/pin_comparison.rst $(OPENROAD) flow/compare_pins.tcl,pin-comparison-bad)
+
+# Each read-back of the views on a broken copy
+views-bad: views
+	@mkdir -p $(BAD)
+	$(call expect_failure,VIEW_STEP=liberty CORNER=SS MODEL_FILE=$(B)/views/kokopu_srs_TT.lib $(STA) flow/views.tcl,views-liberty-bad)
+	sed -e '/^  PIN irq$$/,/^  END irq$$/d' -e 's/^  OBS$$/  OBS\n    LAYER M8 ;\n     RECT  0 0 10 10 ;/' $(B)/views/kokopu_srs.lef > $(BAD)/kokopu_srs.lef
+	$(call expect_failure,VIEW_STEP=lef CORNER=SS LEF_FILE=$(BAD)/kokopu_srs.lef $(OPENROAD) flow/views.tcl,views-lef-bad)
+	head -c 50000000 $(B)/views/kokopu_srs.gds > $(BAD)/kokopu_srs.gds
+	$(call expect_failure,VIEW_STEP=gds CORNER=SS GDS_FILE=$(BAD)/kokopu_srs.gds $(OPENROAD) flow/views.tcl,views-gds-bad)
+	sed 's/^set_clock_uncertainty -setup 33.0000 core_clk$$/set_clock_uncertainty -setup 20.0000 core_clk/' $(B)/views/kokopu_srs_func.sdc > $(BAD)/kokopu_srs_func.sdc
+	$(call expect_failure,VIEW_STEP=netlist VIEW_MODE=func CORNER=SS SDC_FILE=$(BAD)/kokopu_srs_func.sdc $(STA) flow/views.tcl,views-sdc-bad)
+	awk '/^\*D_NET/ && !done && ++seen == 100 {skip = 1} skip && /^\*END/ {skip = 0; done = 1; next} !skip' $(B)/views/kokopu_srs_SS.spef > $(BAD)/kokopu_srs_SS.spef
+	$(call expect_failure,VIEW_STEP=netlist VIEW_MODE=func CORNER=SS SPEF_FILE=$(BAD)/kokopu_srs_SS.spef $(STA) flow/views.tcl,views-spef-bad)
+
 backend-checks-bad:
 	@status=0; \
-	for check in check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad; do \
+	for check in check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad views-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
