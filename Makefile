@@ -13,7 +13,10 @@ design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 RTL_FILES    ?= $(or $(call design_list,files),$(wildcard rtl/*.sv))
 RTL_INCLUDES ?= $(call design_list,inc)
 
-export BUILD_DIR THREADS RTL_FILES RTL_INCLUDES
+# The refit takes its outline from the revision, in a build folder of its own.
+REVISION   ?= $(if $(filter kokopu_srs_north,$(DESIGN)),north,base)
+
+export BUILD_DIR THREADS RTL_FILES RTL_INCLUDES REVISION
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 

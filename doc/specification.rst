@@ -273,6 +273,38 @@ Placement
 - West and east pins lie below y = 60 um, clear of the corner macros in both revisions, with the pass-through pins in the lower part of that window and the stream pins above them. The AXI4-Lite pins and irq are on the north edge, and clocks, resets and scan on the south edge.
 - Signals route on M1 to M7. Power uses the M1 and M2 rails and straps on M8 and M9 only, with via stacks down to the rails and to the macros' M4 pins.
 
+Refit floorplan
+~~~~~~~~~~~~~~~
+
+The north revision (``kokopu_srs_north``) gives a strip along the north edge to the host-interface block above it. The strip depth was fixed at RTL freeze: a tenth of the base's 34,850 um2 free of macros and halos, over the core width of 294.894 um, is 11.82 um, rounded up to 44 rows of 0.27 um, so the strip is 11.88 um deep.
+
+.. list-table:: Outlines of the two revisions
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - North
+   * - Die
+     - 297.054 x 149.580 um (44,433 um2)
+     - 297.054 x 137.700 um (40,904 um2)
+   * - Core
+     - 294.894 x 147.420 um
+     - 294.894 x 135.540 um
+   * - Free of macros and halos
+     - 34,849 um2
+     - 31,346 um2
+   * - Utilization target of the own check
+     - 50% plus or minus 2.5 points
+     - 55.5% plus or minus 2.5 points
+
+The refit is built from the base's synthesized netlist with the same clocks, constraints and limits, by the same scripts with ``REVISION = north``. The floorplan places macros, pass-through columns and the clock tree anew.
+
+- Every macro keeps its x position and orientation. The macros along the north edge (the north lane banks, the element tables and the probe buffer) move 11.904 um south, which is the strip snapped to the macro grid. The device table and the south lane banks stay where they are.
+- The middle band between the north and south lane banks narrows by the same amount, from about 63 um to about 51 um. The band holds the multiply-adds and the vector network's broadcast, and the hold buffers of the SRAM inputs sit in the lane channels, which keep their width. The refit's placement (R10N) was legal, with a worst setup slack of -42.5 ps on ideal clocks against -55.7 ps for the base (R10), so the narrower band did not crowd the broadcast.
+- The pass-through columns reach up to half the core height, so they are 4.0 um wide instead of 3.0 um.
+- West, east and south pins keep their coordinates. West and east pins lie below y = 60 um in both revisions, so none is in the strip. North pins keep their x positions and order, and move south with the edge by exactly 11.88 um.
+- On the base's cell area of 17,123 um2 (R09), the refit comes to 54.6% of its free area. The specification's figure of about 55.5% assumes a base at exactly 50%, so the refit's own utilization check aims at 55.5% with the band of the base.
+
 Timing budgets
 --------------
 

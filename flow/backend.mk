@@ -115,7 +115,7 @@ backend-checks:
 STA ?= sta -no_init -exit
 BASE_BUILD  ?= build/kokopu_srs
 NORTH_BUILD ?= build/kokopu_srs_north
-.PHONY: pin-comparison pin-comparison-bad views-bad
+.PHONY: pin-comparison pin-comparison-bad views-bad check-utilization-revision-bad
 pin-comparison:
 	BASE_DB=$(BASE_BUILD)/6_final.odb REFIT_DB=$(NORTH_BUILD)/6_final.odb PIN_TABLE=doc/pin_comparison.rst \
 	  $(OPENROAD) flow/compare_pins.tcl 2>&1 | grep -E '^(FAIL|pins:)'; exit $${PIPESTATUS[0]}
@@ -141,6 +141,11 @@ check-slvt-bad: $(B)/6_final.odb
 check-utilization-bad: $(B)/2_floorplan.odb
 	@mkdir -p $(BAD)
 	$(call expect_failure,DATABASE=$(B)/2_floorplan.odb $(OPENROAD) flow/check_utilization.tcl,check-utilization-bad)
+
+# The base's final database held to the refit's target of 55.5%, which it must miss
+check-utilization-revision-bad: $(BASE_BUILD)/6_final.odb
+	@mkdir -p $(BAD)
+	$(call expect_failure,REVISION=north DATABASE=$(BASE_BUILD)/6_final.odb $(OPENROAD) flow/check_utilization.tcl,check-utilization-revision-bad)
 
 # The first scan flop's SE pin tied low, so it captures its D pin while the chain shifts
 scan-shift-bad: $(B)/6_final.odb

@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # the core area less the macros and their halos. The target is the outline's, with a band
 # for the growth that sizing can't foresee.
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/6_final.odb"}]
-set target [expr {[info exists ::env(TARGET_PCT)] ? $::env(TARGET_PCT) : 100 * $target_utilization}]
+# The refit keeps the base's cells in a tenth less free area, so it aims at 55.5%.
+set revision_target [expr {$revision eq "north" ? 55.5 : 100 * $target_utilization}]
+set target [expr {[info exists ::env(TARGET_PCT)] ? $::env(TARGET_PCT) : $revision_target}]
 set band [expr {[info exists ::env(BAND_PCT)] ? $::env(BAND_PCT) : 2.5}]
 
 if {![file exists $database]} {
