@@ -1,7 +1,7 @@
 # BACK END
 # Included by the Makefile after its own stages, whose key scheme it follows. THREADS is
 # pinned there and reaches every stage through the environment.
-.PHONY: cts route final views eco signoff clock-reports final-clock-reports congestion-map \
+.PHONY: cts route final views eco balance signoff clock-reports final-clock-reports congestion-map \
         check-slvt check-utilization scan-shift four-state sram-hold clock-pair backend-checks \
         check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad \
         backend-checks-bad
@@ -9,13 +9,15 @@
 CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP)
 ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP)
 ECO_INPUTS    = $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP)
-FINAL_INPUTS  = $(B)/5_eco.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
+BALANCE_INPUTS = $(B)/5_eco.odb flow/balance.tcl constraints/func.sdc $(SETUP)
+FINAL_INPUTS  = $(B)/5_balance.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
 VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 CLOCK_REPORT_INPUTS = $(B)/4_cts.odb flow/report_clocks.tcl constraints/func.sdc $(SETUP)
 
 $(eval $(call key_rule,4_cts,$(CLOCK_INPUTS)))
 $(eval $(call key_rule,5_route,$(ROUTE_INPUTS)))
 $(eval $(call key_rule,5_eco,$(ECO_INPUTS)))
+$(eval $(call key_rule,5_balance,$(BALANCE_INPUTS)))
 $(eval $(call key_rule,6_final,$(FINAL_INPUTS)))
 $(eval $(call key_rule,6_views,$(VIEWS_INPUTS)))
 $(eval $(call key_rule,4_clock_reports,$(CLOCK_REPORT_INPUTS)))
@@ -72,6 +74,12 @@ eco: $(B)/5_eco.odb
 $(B)/5_eco.odb: $(B)/5_eco.key
 	$(call TIME,5_eco) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
 	@grep -E '^eco:|^worst slack|^tns' $(LOGS)/5_eco.log
+
+# Swaps on the routed database that balance core_clk against cfg_clk, with no new wires
+balance: $(B)/5_balance.odb
+$(B)/5_balance.odb: $(B)/5_balance.key
+	$(call TIME,5_balance) $(OPENROAD) flow/balance.tcl > $(LOGS)/5_balance.log 2>&1 || (tail -20 $(LOGS)/5_balance.log; exit 1)
+	@grep -E '^balance:|^worst slack|^tns' $(LOGS)/5_balance.log
 
 # PROJECT CHECKS
 check-slvt: $(B)/6_final.odb

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# The final database is the ECO stage's, unless another is given.
-set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$build_dir/5_eco.odb"}]
+# The final database is the balance stage's, unless another is given.
+set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$build_dir/5_balance.odb"}]
 set_thread_count $threads
 read_db $source_db
 set block [ord::get_db_block]

@@ -1,0 +1,121 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# SESSION
+# The routed database of the ECO stage, with parasitics extracted as there. Every edit of this
+# stage swaps a cell for its twin of the same footprint, so no wire changes.
+set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$build_dir/5_eco.odb"}]
+set target_db [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$build_dir/5_balance.odb"}]
+set_thread_count $threads
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [cell_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $source_db
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+source $root_dir/constraints/func.sdc
+foreach clock [all_clocks] { set_propagated_clock $clock }
+
+# EXTRACTION
+# Via resistance from the platform's values, which the technology LEF leaves at zero.
+set tech [ord::get_db_tech]
+set rc [open $platform_dir/setRC.tcl]
+foreach line [split [read $rc] \n] {
+  if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+    [$tech findLayer $via] setResistance [expr {1000.0 * $kohms}]
+  }
+}
+close $rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/balance_[pid].spef
+write_spef $spef
+foreach corner {SS FF} { read_spef -corner $corner $spef }
+file delete $spef
+
+# CLOCK PAIR
+# The ECO stage's pads are sized before its new routing, and R10's routing left cfg_clk 18.3 ps
+# late at SS and 2.3 ps at FF. An SLVT twin gains about three times as much at SS as at FF,
+# which is the shape of that gap, so whole levels of the later clock's tree, from its port
+# down, take SLVT twins where that narrows the larger of the two gaps.
+proc pair_gaps {} {
+  lassign [::clock_arrival::measure core_clk] - - core
+  lassign [::clock_arrival::measure cfg_clk] - - cfg
+  return [lmap corner {SS FF} {expr {1e12 * ([dict get $core $corner] - [dict get $cfg $corner])}}]
+}
+
+proc gap_score {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+proc faster_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} { return "" }
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} { return "" }
+  return $master
+}
+
+# Buffers and inverters of a clock's tree by depth from its port. The walk stops at clock
+# gates, so every level above them is common to all the clock's registers.
+proc tree_levels {port} {
+  set levels {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend level $inst
+        lappend next $output
+      }
+    }
+    if {[llength $level]} { lappend levels $level }
+    set nets $next
+  }
+  return $levels
+}
+
+set gaps [pair_gaps]
+puts [format "balance: before, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" {*}$gaps]
+set late [expr {[lindex $gaps 0] < 0 ? "cfg_clk" : "core_clk"}]
+set depth 0
+set kept 0
+foreach level [tree_levels $late] {
+  set swapped {}
+  foreach inst $level {
+    set twin [faster_twin $inst]
+    if {$twin eq ""} continue
+    lappend swapped [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+  }
+  if {[llength $swapped]} {
+    set trial [pair_gaps]
+    if {[gap_score $trial] < [gap_score $gaps]} {
+      set gaps $trial
+      incr kept [llength $swapped]
+      puts [format "balance: %s level %d, %d cells to SLVT, %.1f ps at SS, %.1f ps at FF" \
+        $late $depth [llength $swapped] {*}$gaps]
+    } else {
+      foreach entry $swapped { lassign $entry inst master; $inst swapMaster $master }
+    }
+  }
+  incr depth
+}
+puts [format "balance: after, %d cells of %s to SLVT, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" \
+  $kept $late {*}$gaps]
+
+write_db $target_db
+
+# RESULT
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
