@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # SESSION
 # The routed database of the ECO stage, with parasitics extracted as there. Every edit of this
-# stage swaps a cell for its twin of the same footprint, so no wire changes.
+# stage swaps a cell for its twin of the same footprint, so no wire changes. The extraction
+# rewrites every wire and drops the router's patches, so the swaps are made on this session's
+# copy to be timed, and written into a clean copy of the ECO stage's database at the end.
 set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$build_dir/5_eco.odb"}]
 set target_db [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$build_dir/5_balance.odb"}]
 set_thread_count $threads
@@ -34,6 +36,8 @@ set spef $build_dir/balance_[pid].spef
 write_spef $spef
 foreach corner {SS FF} { read_spef -corner $corner $spef }
 file delete $spef
+
+set swaps {}
 
 # CLOCK PAIR
 # The ECO stage's pads are sized before its new routing, and R10's routing left cfg_clk 18.3 ps
@@ -101,6 +105,7 @@ foreach level [tree_levels $late] {
     if {[gap_score $trial] < [gap_score $gaps]} {
       set gaps $trial
       incr kept [llength $swapped]
+      foreach entry $swapped { lappend swaps [[lindex $entry 0] getName] }
       puts [format "balance: %s level %d, %d cells to SLVT, %.1f ps at SS, %.1f ps at FF" \
         $late $depth [llength $swapped] {*}$gaps]
     } else {
@@ -112,7 +117,49 @@ foreach level [tree_levels $late] {
 puts [format "balance: after, %d cells of %s to SLVT, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" \
   $kept $late {*}$gaps]
 
-write_db $target_db
+# SLEW
+# A net still within 5% of the limit gets an SLVT driver. Pins are read from the violator
+# report, which lists each pin once with its slew.
+proc slew_violators {limit_ps} {
+  set_max_transition $limit_ps [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+set stuck {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set swapped 0
+  set stuck {}
+  foreach pin [slew_violators [expr {0.95 * 320}]] {
+    lassign [net_driver [[sta::sta_to_db_pin [get_pins $pin]] getNet]] kind driver
+    set twin [expr {$kind eq "pin" ? [faster_twin [$driver getInst]] : ""}]
+    if {$twin eq ""} { lappend stuck $pin; continue }
+    [$driver getInst] swapMaster $twin
+    lappend swaps [[$driver getInst] getName]
+    incr swapped
+  }
+  puts "balance: slew pass $pass, $swapped drivers to SLVT, [llength [lsort -unique $stuck]] pins left with no faster twin"
+  if {!$swapped} break
+}
+if {[llength $stuck]} { puts "balance: left within 5% of the slew limit: [lrange [lsort -unique $stuck] 0 19]" }
+set_max_transition 1e6 [current_design]
+
+# CLEAN COPY
+set clean [odb::dbDatabase_create]
+odb::read_db $clean $source_db
+set clean_block [[$clean getChip] getBlock]
+set block [ord::get_db_block]
+foreach name [lsort -unique $swaps] {
+  set master [[[$block findInst $name] getMaster] getName]
+  [$clean_block findInst $name] swapMaster [$clean findMaster $master]
+}
+odb::write_db $clean $target_db
+puts "balance: [llength [lsort -unique $swaps]] swaps written to [file tail $target_db]"
 
 # RESULT
 report_worst_slack -max

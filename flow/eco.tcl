@@ -188,68 +188,11 @@ if {[file exists $report_dir/eco_congestion_repair.rpt] && [file size $report_di
   error "eco: the repair on global routes left overflow, see $report_dir/eco_congestion_repair.rpt"
 }
 
-# ROUTE
+# ROUTE AND FILL
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[detailed_route_num_drvs]} {
   error "eco: detailed routing ended with [detailed_route_num_drvs] violations"
 }
-extract_routed
-puts "eco: after routing"
-puts [format "eco: clock pair after routing, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" {*}[pair_gaps]]
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
-# FLAVOUR SWAPS
-# Each LVT cell has an SLVT twin of the same footprint and pin shapes, so a swap needs no new
-# wires and the extracted parasitics stay valid. The rest of the stage edits by swaps only.
-proc faster_twin {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} { return "" }
-  set master [[ord::get_db] findMaster $twin]
-  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} { return "" }
-  return $master
-}
-
-# SLEW
-# A net still over the limit less 5% gets an SLVT driver. Pins are read from the violator
-# report, which lists each pin once with its slew.
-proc slew_violators {limit_ps} {
-  set_max_transition $limit_ps [current_design]
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set report [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $report \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-  }
-  return $pins
-}
-set slew_limit_ps [expr {0.95 * 320}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set swapped 0
-  set stuck {}
-  foreach pin [slew_violators $slew_limit_ps] {
-    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-    lassign [net_driver $net] kind driver
-    if {$kind ne "pin"} { lappend stuck $pin; continue }
-    set inst [$driver getInst]
-    set twin [faster_twin $inst]
-    if {$twin eq ""} { lappend stuck $pin; continue }
-    $inst swapMaster $twin
-    incr swapped
-  }
-  set stuck [lsort -unique $stuck]
-  puts "eco: slew pass $pass, $swapped drivers swapped to SLVT, [llength $stuck] pins left with no faster twin"
-  if {!$swapped} break
-}
-if {[llength $stuck]} { puts "eco: left over the margin: [lrange $stuck 0 19]" }
-
-# The Liberty limit applies again.
-set_max_transition 1e6 [current_design]
-
-# FILL
 set fill_cells {}
 foreach flavour $flavours {
   set tag [string map {VT ""} $flavour]
@@ -260,10 +203,15 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# The database is written ahead of the extraction, which rewrites every wire and drops the
+# router's patches: R10's first ECO database lost 211,103 of them and failed sign-off's
+# routing, DRC and LVS checks (30,630 M2 minimum-area markers).
 write_db $target_db
 
 # RESULT
+extract_routed
 puts "eco: after"
+puts [format "eco: clock pair after routing, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" {*}[pair_gaps]]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
