@@ -83,3 +83,97 @@ Two more attempts at routing only the edits were made on R09's routed database:
 - The same with the guides of all untouched nets cleared, after removing the wires of 25 nets. The router stopped with ``DRT-1231`` on a scan-enable pin of an untouched net.
 
 The full reroute stays, at about 50 minutes a round. The ECO stage therefore balances the clock pair and repairs on the new global routes within its one round, so that no second round is needed.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Synthesis
+     - 130 s
+     - 119,687 cells, 16,097 flops
+   * - Placement
+     - 1,105 s
+     - -55.7 ps at SS on ideal clocks
+   * - Tree
+     - 818 s
+     - setup -0.35 ps, hold +13.8 ps on estimates; pair +2.8 ps (SS), +6.5 ps (TT), +8.5 ps (FF)
+   * - Route
+     - 3,914 s
+     - 0 violations after detailed routing
+   * - ECO
+     - 3,485 s
+     - 0 violations; on the flow's extraction setup +2.07 ps, hold +1.88 ps, 0 slew pins within 5% of the limit
+   * - Balance
+     - 248 s
+     - five cfg_clk cells to SLVT, pair -0.2 ps (SS), +1.9 ps (FF)
+
+The ECO stage's pad (one BUFx4) was predicted to leave -1.4 ps at SS and +6.9 ps at FF. Its new routing left -18.3 ps and -2.3 ps instead, because the last pad of the tree stage's cfg_clk chain, a BUFx2, drives a 77 um net to the root buffer, and the router laid that net out anew. The balance stage (``flow/balance.tcl``) was added for this run and swaps levels of the later clock's tree to SLVT on the routed database.
+
+Sign-off
+--------
+
+``make signoff THREADS=4`` ran the balance and final stages, the views (every read-back passed), the clock reports and the whole ``signoff run`` at four threads, because a second place-and-route run shared the machine::
+
+   FAIL  lvs          6 of 7 items passed, 680 s
+   FAIL  electrical   13 of 15 items passed, 811 s
+           fail pending/slew/func/SS: nothing fails under the pending row kokopu_srs:electrical:slew/func/SS: remove the row
+   PASS  slack        45 of 45 items passed, 814 s
+   FAIL  routing      5 of 21 items passed, 2650 s
+           fail rules/Min_Area/M2: 30630 in .../routing/violations.txt ...
+   FAIL  drc          2 of 8 items passed, 2900 s
+           fail rule/V1.M2.EN.2: 26153 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   FAIL  record       15 of 17 items passed, 0 s
+   SIGNOFF FAIL kokopu_srs (not signed off): 23 passed; failed: routing, drc, lvs, electrical, record; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Slew passed at every corner in both modes; the electrical check failed only on the pending rows that had to go. Setup, hold, the clock pair and the views passed. Routing, DRC and LVS failed on one cause, found after the run: ``extract_parasitics`` rewrites every wire and drops the router's patch rectangles. On R10's route-stage database, a DEF written before extraction held 211,103 patches and one written after it held none. R09's ECO stage had written its database before extracting. R10's ECO stage extracted first for its swaps, and the balance stage wrote the database that it had extracted. The fix (commit 4f40513) writes the ECO database straight after detailed routing and makes the balance swaps on a clean copy. The record check failed because wire length and excepted endpoints moved from R09's recorded values.
+
+rtl no longer shows the vector network. Its 47 registers left are the sequencer divider's quotient, remainder and result, with ``divisor[23]`` only in the RTL, and stand in ``signoff/pending``.
+
+The project's own checks did not run on R10: ``make signoff`` reached them after the fix had been committed, and its ECO stage began again on the new key. That make was stopped.
+
+.. list-table:: Figures, R09 and R10 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - R09
+     - R10
+   * - Setup at SS, func / shift
+     - +13.8 / +59.9 ps
+     - +2.1 / +68.5 ps
+   * - Hold at FF
+     - +3.7 ps
+     - +1.9 ps
+   * - Pins over the slew limit at SS
+     - 25
+     - 0
+   * - core_clk and cfg_clk mean arrivals, core_clk minus cfg_clk, SS / TT / FF
+     - +24.8 / +23.6 / +22.2 ps
+     - -0.2 / +1.8 / +1.9 ps
+   * - Clock skew, core_clk at SS
+     - 67.3 ps
+     - 67.8 ps
+   * - rtl registers differing
+     - 209
+     - 47
+   * - Router violations (sign-off's checker)
+     - 0
+     - 45,370 (patches dropped)
+   * - Power (workload), IR drop
+     - 91.1 mW, 1.09%
+     - 91.0 mW, 1.05%
+   * - Cells: synthesis / placed
+     - 119,880 / 128,790
+     - 119,671 / 129,068
+   * - Coverage, lines / branches; mutants, all / control
+     - 99.2% / 98.2%; 96.7% / 80%
+     - 99.2% / 98.2%; 96.7% / 80%
+
+Refit (R10N)
+------------
+
+The north revision ran from the same netlist with ``REVISION = north`` in its own build folder: floorplan (outline rule passed, 50.1% on the placed cells), placement (-42.5 ps at SS on ideal clocks) and tree (setup +1.79 ps, hold +12.9 ps on estimates; pair -2.8, +3.5 and +6.7 ps at SS, TT and FF). Its route stage, at four threads beside R10's sign-off run, was at 38 violations in detailed routing when a memory guard stopped it with 1.8 GB left on the machine. It has to be run again.

@@ -94,7 +94,27 @@ Runs
      - 0
      - 0
      - 16,911 final, 49.1%
+   * - R10
+     - 93058e1
+     - GDS after ECO and balance, whole sign-off run
+     - +2.1 ps (SS, sign-off)
+     - 0
+     - +1.9 ps (FF, sign-off)
+     - 0
+     - 45,370 (patches dropped)
+     - 17,070 final
+   * - R10N
+     - 93058e1
+     - refit (north outline), stopped in detailed routing
+     - -42.5 ps (placed)
+     - -1.5 ns (placed)
+     - 8.1 ps (placed)
+     -
+     -
+     -
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
+
+R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
 ``runs/signoff.csv`` holds R09's main figures, as ``signoff run --record`` wrote them; the sign-off command's record check compares later runs with it.
