@@ -177,3 +177,21 @@ Refit (R10N)
 ------------
 
 The north revision ran from the same netlist with ``REVISION = north`` in its own build folder: floorplan (outline rule passed, 50.1% on the placed cells), placement (-42.5 ps at SS on ideal clocks) and tree (setup +1.79 ps, hold +12.9 ps on estimates; pair -2.8, +3.5 and +6.7 ps at SS, TT and FF). Its route stage, at four threads beside R10's sign-off run, was at 38 violations in detailed routing when a memory guard stopped it with 1.8 GB left on the machine. It has to be run again.
+
+R11: the ECO and balance stages again, with the database written before extraction
+-----------------------------------------------------------------------------------
+
+Commit 4f40513, in a build folder holding R10's synthesis to route databases, whose stage keys matched, so only the ECO, balance and final stages ran (eight threads). The ECO stage repeated R10's figures exactly: one BUFx4 pad, 0 violations after detailed routing, setup +2.07 ps and hold +1.88 ps on the flow's extraction, -18.3 ps and -2.3 ps for the pair. The balance stage made the same five swaps (-0.2 ps at SS, +1.9 ps at FF) and wrote them into a clean copy. The final DEF holds 210,489 patch rectangles, against none in R10's.
+
+Time was left for part of a sign-off run only, ``signoff run --only routing,lvs,drc,slack,electrical -j 8``::
+
+   PASS  lvs          7 of 7 items passed, 251 s
+   PASS  drc          3 of 3 items passed, 722 s
+   PASS  electrical   13 of 13 items passed, 726 s
+   PASS  slack        45 of 45 items passed, 726 s
+   PASS  routing      6 of 6 items passed, 1144 s
+   SIGNOFF PARTIAL kokopu_srs (not signed off): 5 passed; not run: lock, design, bench, ...
+
+Routing, DRC and LVS now pass, so the patch loss was their only cause, and setup, hold and slew pass as in R10.
+
+R11 has no whole sign-off run and no run of the project's own checks yet. ``runs/layout_routed.png`` is R11's final database, and ``runs/congestion_routed.png`` the route stage's usage, which R10 and R11 share.

@@ -103,6 +103,15 @@ Runs
      - 0
      - 45,370 (patches dropped)
      - 17,070 final
+   * - R11
+     - 4f40513
+     - ECO, balance and final again on R10's route; partial sign-off run
+     - +2.1 ps (SS, sign-off)
+     - 0
+     - +1.9 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,070 final
    * - R10N
      - 93058e1
      - refit (north outline), stopped in detailed routing

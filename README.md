@@ -6,7 +6,7 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 
 ## Targets and results
 
-Not signed off. The latest whole sign-off run is R10 (commit 93058e1), on the current RTL with the fixed outline, the ECO stage and the clock balance stage. It ended `SIGNOFF FAIL kokopu_srs (not signed off): 23 passed; failed: routing, drc, lvs, electrical, record; open: rtl`. Routing, DRC and LVS failed because the flow's own extraction had stripped the router's patch wires from the database before it was written; commit 4f40513 writes the database before extracting, and the run that checks it (R11) has not finished. Electrical failed only on pending rows that R10 made obsolete. Figures name the run (records in `runs/`).
+Not signed off. The latest whole sign-off run is R10 (commit 93058e1), on the current RTL with the fixed outline, the ECO stage and the clock balance stage. It ended `SIGNOFF FAIL kokopu_srs (not signed off): 23 passed; failed: routing, drc, lvs, electrical, record; open: rtl`. Routing, DRC and LVS failed because the flow's own extraction had stripped the router's patch wires from the database before it was written. Commit 4f40513 writes the database before extracting. On it, R11 repeated the ECO and balance stages and passed routing, DRC, LVS, electrical and slack in a partial `signoff run`; R11 has had no whole run yet, so nothing is signed off. Electrical failed only on pending rows that R10 made obsolete. Figures name the run (records in `runs/`).
 
 | Target | Measured | Run |
 | --- | --- | --- |
@@ -24,7 +24,7 @@ Not signed off. The latest whole sign-off run is R10 (commit 93058e1), on the cu
 | Static IR drop at most 3% per rail | 1.05% (7.4 mV), static, at the workload power of 91.0 mW, of which 60.5 mW is the macros' stated power | R10 |
 | Bench, coverage and mutants | every run passes; 99.2% lines, 98.2% branches; 96.7% and 80% of mutants caught | R10 |
 | Equivalence, RTL match, gate-level simulation, crossings | equiv, gatesim and crossings pass; the RTL match fails on 47 registers of the divider (`signoff/pending`) | R10 |
-| DRC, LVS, routing | fail in R10 on wires stripped of their patches (45,370 router markers); R09, written before extraction, passed all three | R10, R09 |
+| DRC, LVS, routing | pass (partial sign-off run); R10 failed all three on wires stripped of their patches (45,370 router markers) | R11, R10 |
 
 LANES is 4. At the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units. On the RTL of commit 43a66ea the same synthesis gave 122,320 cells at LANES = 4 and 106,625 at LANES = 2 (R01). Two lanes would come nearer 50,000, but they halve the solve rate and give 577-cycle quiet steps, which miss the specification's 340-cycle step bound. We therefore keep four lanes, and the cell count stays open against the plan. Nothing was padded or left out to move the count.
 
