@@ -44,7 +44,11 @@ module srs_fp_div (
   logic [7:0]  exp_a;
   logic [7:0]  exp_b;
   logic        sign;
-  logic [23:0] divisor;
+  // Only the divisor's fraction is a register. Its hidden bit is the
+  // constant 1 in the subtractors: as a register that every load sets to 1,
+  // it had no partner in the netlist, where synthesis keeps it as a
+  // constant, and a comparison from an arbitrary state parted there.
+  logic [22:0] divisor;
   logic [24:0] remainder;
   logic [23:0] quotient;
 
@@ -53,7 +57,7 @@ module srs_fp_div (
       exp_a <= a[30:23];
       exp_b <= b[30:23];
       sign <= a[31] ^ b[31];
-      divisor <= {1'b1, b[22:0]};
+      divisor <= b[22:0];
     end
   end
 
@@ -73,9 +77,9 @@ module srs_fp_div (
   assign zero_a = exp_a == 8'd0;
   assign zero_b = exp_b == 8'd0;
   assign inf_a = exp_a == 8'hff && remainder[22:0] == 23'd0;
-  assign inf_b = exp_b == 8'hff && divisor[22:0] == 23'd0;
+  assign inf_b = exp_b == 8'hff && divisor == 23'd0;
   assign nan_a = exp_a == 8'hff && remainder[22:0] != 23'd0;
-  assign nan_b = exp_b == 8'hff && divisor[22:0] != 23'd0;
+  assign nan_b = exp_b == 8'hff && divisor != 23'd0;
 
   always_ff @(posedge clk) begin
     if (busy && iteration == 4'd0) begin
@@ -99,7 +103,7 @@ module srs_fp_div (
     .WIDTH(26)
   ) first_subtract (
     .x        ({1'b0, remainder}),
-    .y        (~{2'b00, divisor}),
+    .y        (~{2'b01, divisor}),
     .carry_in (1'b1),
     .sum      (first_difference),
     .carry_out()
@@ -112,7 +116,7 @@ module srs_fp_div (
     .WIDTH(26)
   ) second_subtract (
     .x        ({1'b0, first_remainder}),
-    .y        (~{2'b00, divisor}),
+    .y        (~{2'b01, divisor}),
     .carry_in (1'b1),
     .sum      (second_difference),
     .carry_out()
