@@ -1,7 +1,7 @@
 # BACK END
 # Included by the Makefile after its own stages, whose key scheme it follows. THREADS is
 # pinned there and reaches every stage through the environment.
-.PHONY: cts route final views eco balance signoff clock-reports final-clock-reports congestion-map \
+.PHONY: cts route final views eco balance clock-reports final-clock-reports congestion-map \
         check-slvt check-utilization scan-shift four-state sram-hold clock-pair backend-checks \
         check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad \
         backend-checks-bad
@@ -24,6 +24,15 @@ $(eval $(call key_rule,4_clock_reports,$(CLOCK_REPORT_INPUTS)))
 
 CORNERS = SS TT FF
 
+# MEMORY
+# Detailed routing (the route and ECO stages) peaked at 27 GB at eight threads (R10), and the
+# refit's detailed route was stopped by the machine's memory guard at 27 GB beside a whole sign-off
+# run at -j 4 (R10N), on a machine of 47 GB. Those steps therefore take one lock in turn, shared
+# by both revisions' build folders, and the two revisions' other stages overlap them.
+HEAVY_LOCK ?= $(dir $(B)).heavy.lock
+HEAVY = flock $(HEAVY_LOCK)
+SIGNOFF_JOBS ?= 4
+
 # STAGES
 cts: $(B)/4_cts.odb clock-reports
 $(B)/4_cts.odb: $(B)/4_cts.key
@@ -40,7 +49,7 @@ $(B)/reports/4_clocks.done: $(B)/4_clock_reports.key
 
 route: $(B)/5_route.odb
 $(B)/5_route.odb: $(B)/5_route.key
-	$(call TIME,5_route) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	$(HEAVY) $(call TIME,5_route) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 	@grep -E 'Total overflow|^worst slack|^tns|^route:' $(LOGS)/5_route.log | tail -8
 
 final: $(B)/6_final.odb
@@ -72,7 +81,7 @@ final-clock-reports: views
 # The ECO stage: repairs on the routed database with extracted parasitics, routed incrementally
 eco: $(B)/5_eco.odb
 $(B)/5_eco.odb: $(B)/5_eco.key
-	$(call TIME,5_eco) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
+	$(HEAVY) $(call TIME,5_eco) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
 	@grep -E '^eco:|^worst slack|^tns' $(LOGS)/5_eco.log
 
 # Swaps on the routed database that balance core_clk against cfg_clk, with no new wires
@@ -215,11 +224,48 @@ backend-checks-bad:
 	exit $$status
 
 # SIGN-OFF
-# From a clean checkout this builds every stage to GDS and the views, then runs the sign-off
-# command and the project's own checks. Every check runs, and any failure fails the target.
-signoff: final views final-clock-reports congestion-map
+# One revision: every stage to GDS and the views, then the sign-off command, the five worst setup
+# and hold paths of its reports by unit, and the project's own checks. Every check runs, and any
+# failure fails the target.
+signoff-design: final views final-clock-reports congestion-map
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	$(HEAVY) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(LOGS)/signoff.log; \
+	$(PYTHON) flow/worst_paths.py build/signoff/$(DESIGN) > $(B)/reports/worst_paths.rst || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
+	exit $$status
+
+# BOTH REVISIONS
+# From a clean checkout, make signoff builds both revisions side by side, each in its own build
+# folder and make, with the heavy steps taking the lock in turn. The refit's sign-off run holds
+# it to the base's final database ([frozen] in its configuration), so it starts once the base's
+# stages are done. The pin comparison and the refit's utilization target on the base close it.
+BASE_MAKE  = $(MAKE) --no-print-directory DESIGN=kokopu_srs BUILD_DIR=$(BASE_BUILD) REVISION=base
+NORTH_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_north BUILD_DIR=$(NORTH_BUILD) REVISION=north
+.PHONY: signoff signoff-base signoff-north signoff-design revisions-compared
+
+signoff:
+	@rm -f $(BASE_BUILD).stages
+	@status=0; \
+	$(MAKE) --no-print-directory --jobs=2 --output-sync=line signoff-base signoff-north || status=1; \
+	$(NORTH_MAKE) revisions-compared || status=1; \
+	exit $$status
+
+signoff-base:
+	@status=0; \
+	$(BASE_MAKE) final views final-clock-reports congestion-map || status=1; \
+	echo $$status > $(BASE_BUILD).stages; \
+	[ $$status = 0 ] && $(BASE_MAKE) signoff-design
+
+signoff-north:
+	$(NORTH_MAKE) final views final-clock-reports congestion-map
+	@until [ -f $(BASE_BUILD).stages ]; do sleep 30; done; \
+	[ "$$(cat $(BASE_BUILD).stages)" = 0 ] || { echo "signoff-north: the base's stages failed"; exit 1; }
+	$(NORTH_MAKE) signoff-design
+
+revisions-compared:
+	@status=0; \
+	for check in pin-comparison pin-comparison-bad check-utilization-revision-bad; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
