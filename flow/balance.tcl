@@ -117,6 +117,62 @@ foreach level [tree_levels $late] {
 puts [format "balance: after, %d cells of %s to SLVT, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" \
   $kept $late {*}$gaps]
 
+# SETUP
+# The ECO stage repairs setup with an 8 ps margin on the wires of the route stage and then
+# routes every net again. The new wires can take more than that margin back: R12's ECO stage
+# ended at -3.3 ps at SS on its own extraction. The cells of each path below the margin, from
+# its start point on (the clock tree is left alone), take SLVT twins of the same footprint,
+# which need no new wires. A path's swaps are undone if they take the worst hold slack at FF
+# below the lower of its value before this pass and 1 ps.
+set setup_margin 2.0
+proc worst_ps {delay} { return [expr {1e12 * [sta::worst_slack_cmd $delay]}] }
+# A path end is freed when a swap changes the timing graph, so the cells of every path are
+# collected, by name, before the first swap.
+proc path_cells {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set cells {}
+  set on_data 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_full_name $pin] eq $start} { set on_data 1 }
+    if {!$on_data} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell]} { lappend cells [[sta::sta_to_db_inst $cell] getName] }
+  }
+  return [lsort -unique $cells]
+}
+set block [ord::get_db_block]
+set hold_floor [expr {min([worst_ps min], 1.0)}]
+puts [format "balance: setup before, worst %.2f ps, hold %.2f ps" [worst_ps max] [worst_ps min]]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set paths [lmap path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {path_cells $path_end}]
+  if {![llength $paths]} break
+  set kept 0
+  set undone 0
+  foreach names $paths {
+    set swapped {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      set twin [faster_twin $inst]
+      if {$twin eq ""} continue
+      lappend swapped [list $inst [$inst getMaster]]
+      $inst swapMaster $twin
+    }
+    if {![llength $swapped]} continue
+    if {[worst_ps min] < $hold_floor} {
+      foreach entry $swapped { lassign $entry inst master; $inst swapMaster $master }
+      incr undone
+    } else {
+      foreach entry $swapped { lappend swaps [[lindex $entry 0] getName] }
+      incr kept [llength $swapped]
+    }
+  }
+  puts [format "balance: setup pass %d, %d paths under %.1f ps, %d cells to SLVT, %d paths undone for hold, worst %.2f ps, hold %.2f ps" \
+    $pass [llength $paths] $setup_margin $kept $undone [worst_ps max] [worst_ps min]]
+  if {!$kept} break
+}
+
 # SLEW
 # A net still within 5% of the limit gets an SLVT driver. Pins are read from the violator
 # report, which lists each pin once with its slew.
