@@ -121,9 +121,36 @@ Runs
      -
      -
      -
+   * - R12
+     - 9f06227
+     - every stage from an empty build folder; stopped in its sign-off run (ECO stage at -3.3 ps)
+     - -3.3 ps (SS, flow's extraction)
+     - -4.6 ps (flow)
+     - +0.3 ps (FF, flow)
+     - 0
+     - 0 (router)
+     - 17,338 final
+   * - R12b
+     - 2b3672c
+     - balance stage on from R12's ECO database; whole sign-off run and own checks: SIGNOFF PASS
+     - +27.0 ps (SS, sign-off); shift +17.0 ps
+     - 0
+     - +4.7 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,338 final
+   * - R12N
+     - 9f06227, 2b3672c from balance
+     - refit to its final database; sign-off in R12N's record
+     - +4.9 ps (SS, flow's extraction)
+     - 0
+     - +5.7 ps (FF, flow)
+     - 0
+     - 0 (router)
+     - 17,314 final
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R09's main figures, as ``signoff run --record`` wrote them; the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R12b's main figures, as ``signoff run --record`` wrote them (R09's before); the sign-off command's record check compares later runs with it.

@@ -1,16 +1,16 @@
 name,figure,value
 kokopu_srs,bench_pass_cycles,321
 kokopu_srs,bench_quiet_step_cycles,324
-kokopu_srs,cell_area_um2,16910.9
+kokopu_srs,cell_area_um2,17126.2
 kokopu_srs,core_area_um2,43473.3
 kokopu_srs,die_area_um2,44433.3
-kokopu_srs,excepted_endpoints,5752
+kokopu_srs,excepted_endpoints,5748
 kokopu_srs,exceptions,9
-kokopu_srs,hold_slack_ns,0.003664
+kokopu_srs,hold_slack_ns,0.004691
 kokopu_srs,max_delays_ns,1
 kokopu_srs,period_ns,1.111
-kokopu_srs,power_mw,91.1279
-kokopu_srs,setup_slack_ns,0.013781
-kokopu_srs,synth_cells,119880
-kokopu_srs,timed_endpoints,67086
-kokopu_srs,wire_length_um,818182
+kokopu_srs,power_mw,91.3781
+kokopu_srs,setup_slack_ns,0.017045
+kokopu_srs,synth_cells,119677
+kokopu_srs,timed_endpoints,67078
+kokopu_srs,wire_length_um,850142
