@@ -101,7 +101,7 @@ The faults below were found in the plan before design work, by working concrete 
      - The refit's strip leaves 31,347 um2 free of macros and halos, so the base's 17,123 um2 of cells come to 54.6% there, outside the utilization check's band of 50% plus or minus 2.5 points, and the specification's 55.5% fails it too.
      - high
      - The refit's utilization check aims at 55.5% with the same band of 2.5 points.
-     - The utilization check on the refit's final database at its own target, and on the base's final database at the refit's target, where it must fail. Not run yet: the refit has not reached its final database.
+     - The utilization check on the refit's final database at its own target (R12N: 55.2%, pass), and on the base's final database at the refit's target, where it must fail (R12b: 49.8%, fail; ``make check-utilization-revision-bad``).
    * - 19
      - A limits file that holds only the refit's die goal does not validate, because it lacks the kind.
      - low
