@@ -19,11 +19,12 @@ Where the figures stand
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - Base revision: signed off in R12b (commit 2b3672c), ``SIGNOFF PASS kokopu_srs``, with every project check passing and every broken input failing its check. Setup +27.0 ps at SS (func) and +17.0 ps (shift), hold +4.7 ps at FF, 0 pins over the slew limit, clock pair within 7.3 ps at every corner, IR drop 0.81%, 91.4 mW on the workload, die 44,433 um2. R12b reused R12's databases from synthesis to the ECO stage, so this PASS did not come from one command on an empty build folder.
-- Refit: built to its final database in R12N; the figures and the state of its sign-off are in the README and the R12 run record.
+- Refit: built to its final database in R12N; its sign-off run ended ``SIGNOFF FAIL kokopu_srs_north``, failed frozen (the scan chains are stitched in a new order, 14,936 SI inputs differ from the base) and clocks (one clock pin at 77.1 ps against 60 ps at TT). Setup +4.9 ps, hold +5.8 ps, routing, DRC and LVS pass, die 40,904 um2. The pin comparison of the two final databases passes.
 
 Open items
 ~~~~~~~~~~
 
+- Refit: stitch its scan chains in the base's order, and repair the clock pin ``u_element.kind_pipe[4]`` (77.1 ps), then sign it off.
 - The release run: one ``make signoff`` of both revisions from a clean checkout has not run. Its serial part (four detailed routes and two sign-off runs of about an hour each at eight threads, one at a time for memory) comes to six to seven hours.
 - Cell count: about 120,000 cells at LANES = 4 against the plan's 50,000 (specification, size section). Two lanes would miss the 340-cycle step bound.
 - The ECO round routes every signal net again (about an hour at eight threads). Three attempts at routing only the edits failed (R10 and R12 records).

@@ -261,4 +261,21 @@ The refit ran from the base's netlist with ``REVISION = north`` (commit 9f06227 
 
 On the refit's final database (own checks run by hand, not yet through ``make signoff``): utilization 55.2% against its target of 55.5% (pass), and the base's final database at the refit's target 49.8% (fail, as it must); SLVT 4.2% of 129,651 cells. The pin comparison of the two final databases passes for all 824 signal ports (343 west, 23 south, 343 east, 115 north) and is committed as ``doc/pin_comparison.rst``; on a broken copy of the refit's tree-stage database (a west pin 1 nm higher, a north pin a track short, an east pin in the strip, two north pins swapped, one port removed) it failed with eight findings.
 
-REFIT_SIGNOFF
+Sign-off (R12N)
+~~~~~~~~~~~~~~~
+
+``make signoff-design DESIGN=kokopu_srs_north THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on commit 2b3672c, once R12b had ended, ran the refit's whole sign-off run in about 39 minutes::
+
+   FAIL  frozen       2 of 3 items passed, 320 s
+           fail logic: 14936 changes: g_lane[0].u_lane.count[0] (its cell or an input differs), ...
+   FAIL  clocks       20 of 22 items passed, 1517 s
+           fail slew/func/TT: 77.114 ps (at most 60), u_element.kind_pipe[4]$_DFF_P_/CLK; 1 of 16091 pins over
+           fail slew/shift/TT: 77.114 ps (at most 60), u_element.kind_pipe[4]$_DFF_P_/CLK; 1 of 16091 pins over
+   SIGNOFF FAIL kokopu_srs_north (not signed off): 27 passed; failed: frozen, clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +4.9 ps at SS (func) and +129.0 ps (shift), hold +5.8 ps at FF, 0 pins over the slew limit, IR drop 1.05%, 91.3 mW, die 40,904 um2 (both goals met), 0 router and 0 DRC violations; routing, DRC, LVS, rtl, equiv and gatesim passed.
+
+- frozen/logic: the start and final netlists differ on the SI input of each scan flop (``g_lane[0].u_lane.count[0]``: ``.SI(_000202_)`` in the base's final netlist, ``.SI(_000201_)`` in the refit's). The scan chains are stitched by location after global placement in each revision, so the order follows the new placement. [frozen] logic allows sizes, buffers, inverter pairs, cloned gates and swaps of like pins, not a new chain order. The fix is at that cause: the refit's stitching takes the base's chain order, which reruns the refit from placement. It was not made in this run.
+- clocks/slew: one clock pin, ``u_element.kind_pipe[4]$_DFF_P_/CLK``, at 77.1 ps at TT against 60 ps. The refit's tree stage already reported that pin as its largest clock pin slew (84.2 ps at FF), and the base's worst clock pin slew is 39.9 ps at TT. Its leaf driver and net were not read yet; that is the next step for this class.
+
+The refit's figures are recorded with ``--record`` in ``runs/signoff.csv`` beside the base's. The refit's own checks in the same make all passed: scan shift through the eight chains, four-state, utilization 55.2% (target 55.5%), SLVT 4.2%, SRAM hold at FF, the clock pair at -5.0 / +2.0 / +5.4 ps at SS / TT / FF, and the full sweeps; the make exited non-zero on the sign-off verdict alone.

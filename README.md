@@ -10,25 +10,25 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 
 **Base revision (`kokopu_srs`): signed off.** R12b, on commit 2b3672c, ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every project check in `make signoff-design` passed (exit 0). R12 built every stage from an empty build folder on commit 9f06227 and was stopped in its sign-off run when its ECO stage ended 3.28 ps short of setup; R12b reran the balance stage (with a new setup pass), the final stage, the views, the whole `signoff run` and the own checks on commit 2b3672c over the same build folder, reusing synthesis to ECO by their content keys. So the PASS is not yet from one command on an empty build folder; that is the release run's (`runs/r12_closing_run.rst`).
 
-**Refit (`kokopu_srs_north`): not signed off.** R12N built the refit from the same netlist to its final database (flow figures below, on the flow's extraction). Its whole sign-off run and own checks through `make signoff-design` had not ended when these figures were written (`runs/r12_closing_run.rst`).
+**Refit (`kokopu_srs_north`): not signed off.** R12N built the refit from the same netlist to its final database, and its whole sign-off run (commit 2b3672c) ended `SIGNOFF FAIL kokopu_srs_north (not signed off): 27 passed; failed: frozen, clocks`. frozen/logic finds 14,936 registers whose inputs differ from the base's final database: the scan chains are stitched by location after placement in each revision, so each scan flop's SI input comes from another flop (`g_lane[0].u_lane.count[0]`: SI `_000202_` in the base, `_000201_` in the refit). The fix is to stitch the refit in the base's chain order, which reruns the refit from placement. clocks fails on one clock pin, `u_element.kind_pipe[4]$_DFF_P_/CLK`, at 77.1 ps of slew at TT against 60 ps in both modes; the refit's tree stage already showed that pin at 84 ps at FF. Every timing, electrical, layout and function check passed (`runs/r12_closing_run.rst`).
 
 | Target | Base, R12b | Refit, R12N |
 | --- | --- | --- |
-| core_clk 900 MHz at SS with 5% OCV, after routing, sign-off parasitics | +27.0 ps (func), +17.0 ps (shift) | +4.9 ps (func, flow's extraction) |
-| Hold at FF, every mode | +4.7 ps (port `step_in_data[26]`, both modes) | +5.7 ps (flow's extraction) |
+| core_clk 900 MHz at SS with 5% OCV, after routing, sign-off parasitics | +27.0 ps (func), +17.0 ps (shift) | +4.9 ps (func), +129.0 ps (shift) |
+| Hold at FF, every mode | +4.7 ps (port `step_in_data[26]`, both modes) | +5.8 ps |
 | cfg_clk (core_clk / 2) and fab_clk 1.0 GHz | every path of both clocks within the figures above | as left |
 | core_clk and cfg_clk balanced (at most 10 ps apart at the registers) | -7.3 / +1.4 / +7.3 ps at SS / TT / FF | -5.0 / +5.4 ps at SS / FF (balance stage) |
-| Slew, capacitance, fanout | 0 pins over at every corner in both modes; worst slew 306 ps at FF against 320 | no pin within 5% of the limit at the balance stage |
+| Slew, capacitance, fanout | 0 pins over at every corner in both modes; worst slew 306 ps at FF against 320 | 0 pins over; worst slew 293 ps at SS; one clock pin at 77.1 ps against the clock slew limit of 60 ps (fails clocks) |
 | Quiet step at most 340 cycles | 324 (workload); 338 worst case (16 sources on one node, R10's bench run) | same RTL |
 | Update pass or re-solve at most 330 cycles | 321 | same RTL |
 | About 50,000 cells | 119,677 at synthesis (111,812 logic cells), 129,498 placed; open against the plan, see below | same netlist |
 | Die area at most 44,440 um2 (refit: also at most 40,910 um2) | 44,433 um2 (297.054 x 149.580 um) | 40,904 um2 (297.054 x 137.700 um) |
 | Utilization: 50% (refit 55.5%) of the area free of macros and halos, within 2.5 points | 49.8% (own definition, below) | 55.2% |
 | SLVT at most 28% of cells | 4.2% | 4.2% |
-| Static IR drop at most 3% per rail | 0.81% (5.65 mV) at the workload power of 91.4 mW, of which 60.5 mW is the macros' stated power | not run |
+| Static IR drop at most 3% per rail | 0.81% (5.65 mV) at the workload power of 91.4 mW, of which 60.5 mW is the macros' stated power | 1.05% at 91.3 mW |
 | Bench, coverage and mutants | every run passes; 99.2% lines, 98.2% branches; 96.7% and 80% of mutants caught | same RTL |
-| Equivalence, RTL match, gate-level simulation, crossings | all pass; the RTL match proves 16,372 of 16,384 registers, and 12 compare points of the probe buffer's beat counters and header rest on 20,000 random cycles (the tool's note: not a full proof) | not run |
-| DRC, LVS, routing | pass: 0 router violations, 0 DRC violations on the deck's 258 rules, LVS traced to the cells' pins (ASAP7 has no LVS deck) | 0 router violations (flow); sign-off not run |
+| Equivalence, RTL match, gate-level simulation, crossings | all pass; the RTL match proves 16,372 of 16,384 registers, and 12 compare points of the probe buffer's beat counters and header rest on 20,000 random cycles (the tool's note: not a full proof) | all pass; [frozen] logic fails on the scan order (above) |
+| DRC, LVS, routing | pass: 0 router violations, 0 DRC violations on the deck's 258 rules, LVS traced to the cells' pins (ASAP7 has no LVS deck) | pass: 0 router violations, 0 DRC violations |
 
 The SRAMs have only a typical timing view, so every timing and power figure on a path through a macro is an estimate. The record figures of R12b are in `runs/signoff.csv` (`--record`).
 
@@ -66,6 +66,8 @@ The project's own checks stand beside `signoff` for what it does not measure. Ea
 | `flow/check_clock_pair.tcl` | core_clk and cfg_clk mean arrivals at their registers within 10 ps at SS, TT and FF, routed database with extracted parasitics | pass, -7.3 / +1.4 / +7.3 ps |
 | `flow/views.tcl` read-backs | Liberty model against the block's port timing, LEF, GDS, netlist, SPEF and SDC each read back by a tool | pass; the model is within 0.44 ps of the block's own timing of the same 2,474 port figures without derates, at each of SS, TT and FF |
 | `flow/compare_pins.tcl` | every port of the two revisions: west, east and south pins unmoved, north pins in order and exactly 11.88 um lower, none in the strip | pass on the two final databases (R12b, R12N), 824 ports; the table is `doc/pin_comparison.rst`; fails on a broken copy with eight findings |
+
+On the refit's final database (R12N) the same checks all passed: scan shift, four-state, utilization 55.2% against its 55.5%, SLVT 4.2%, SRAM hold, clock pair -5.0 / +2.0 / +5.4 ps and the full sweeps.
 
 `flow/report_clocks.tcl` reports skew and insertion delay by clock and by sink group (ungated and gated flops, clock gates, SRAM clock pins, port registers) at each corner, and `flow/congestion_map.tcl` draws the global router's usage from the routed database (`runs/congestion_routed.png`, R12: no overflow, 2.6% of the gcells outside the macros above 80%). `flow/worst_paths.py` lists the five worst setup and hold paths of a sign-off run by unit (R12b's are in its record). The SDC sets no clock-path transition limit, so no clock slew script is needed beyond sign-off's own clock check.
 
