@@ -16,8 +16,8 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 | --- | --- | --- |
 | core_clk 900 MHz at SS with 5% OCV, after routing, sign-off parasitics | +27.0 ps (func), +17.0 ps (shift) | +4.9 ps (func), +129.0 ps (shift) |
 | Hold at FF, every mode | +4.7 ps (port `step_in_data[26]`, both modes) | +5.8 ps |
-| cfg_clk (core_clk / 2) and fab_clk 1.0 GHz | every path of both clocks within the figures above | as left |
-| core_clk and cfg_clk balanced (at most 10 ps apart at the registers) | -7.3 / +1.4 / +7.3 ps at SS / TT / FF | -5.0 / +5.4 ps at SS / FF (balance stage) |
+| cfg_clk (core_clk / 2) and fab_clk 1.0 GHz | every path of both clocks within the figures above | every path of both clocks within the figures above |
+| core_clk and cfg_clk balanced (at most 10 ps apart at the registers) | -7.3 / +1.4 / +7.3 ps at SS / TT / FF | -5.0 / +2.0 / +5.4 ps at SS / TT / FF |
 | Slew, capacitance, fanout | 0 pins over at every corner in both modes; worst slew 306 ps at FF against 320 | 0 pins over; worst slew 293 ps at SS; one clock pin at 77.1 ps against the clock slew limit of 60 ps (fails clocks) |
 | Quiet step at most 340 cycles | 324 (workload); 338 worst case (16 sources on one node, R10's bench run) | same RTL |
 | Update pass or re-solve at most 330 cycles | 321 | same RTL |
