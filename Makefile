@@ -15,8 +15,18 @@ RTL_INCLUDES ?= $(call design_list,inc)
 
 # The refit takes its outline from the revision, in a build folder of its own.
 REVISION   ?= $(if $(filter kokopu_srs_north,$(DESIGN)),north,base)
+BASE_BUILD  ?= build/kokopu_srs
+NORTH_BUILD ?= build/kokopu_srs_north
 
-export BUILD_DIR THREADS RTL_FILES RTL_INCLUDES REVISION
+# The refit's scan chains take the base's placed order (stitch.tcl), so its placement needs
+# the base's placed database.
+SCAN_ORDER_DB := $(if $(filter north,$(REVISION)),$(BASE_BUILD)/3_place.odb)
+
+# Detailed routing runs under a lock of its own (backend.mk) with more threads than the other
+# stages. Both counts are pinned, since results repeat only at a fixed thread count.
+ROUTE_THREADS ?= 12
+
+export BUILD_DIR THREADS ROUTE_THREADS RTL_FILES RTL_INCLUDES REVISION SCAN_ORDER_DB
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -42,7 +52,7 @@ endef
 SETUP           := flow/setup.tcl
 SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl $(SETUP)
 FLOORPLAN_INPUTS = $(B)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(SETUP)
-PLACE_INPUTS     = $(B)/2_floorplan.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(SETUP)
+PLACE_INPUTS     = $(B)/2_floorplan.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(SETUP) $(SCAN_ORDER_DB)
 REPORT_INPUTS    = $(B)/3_place.odb flow/report_placed.tcl flow/image.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 
 $(eval $(call key_rule,1_synth,$(SYNTH_INPUTS)))

@@ -31,7 +31,7 @@ CORNERS = SS TT FF
 # by both revisions' build folders, and the two revisions' other stages overlap them.
 HEAVY_LOCK ?= $(dir $(B)).heavy.lock
 HEAVY = flock $(HEAVY_LOCK)
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 # STAGES
 cts: $(B)/4_cts.odb clock-reports
@@ -130,8 +130,6 @@ backend-checks:
 # PIN COMPARISON
 # Every port of the two revisions' final databases, written as a generated document.
 STA ?= sta -no_init -exit
-BASE_BUILD  ?= build/kokopu_srs
-NORTH_BUILD ?= build/kokopu_srs_north
 .PHONY: pin-comparison pin-comparison-bad views-bad check-utilization-revision-bad
 pin-comparison:
 	BASE_DB=$(BASE_BUILD)/6_final.odb REFIT_DB=$(NORTH_BUILD)/6_final.odb PIN_TABLE=doc/pin_comparison.rst \
@@ -245,7 +243,7 @@ NORTH_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_north BUILD_DIR=$(NO
 .PHONY: signoff signoff-base signoff-north signoff-design revisions-compared
 
 signoff:
-	@rm -f $(BASE_BUILD).stages
+	@rm -f $(BASE_BUILD).stages $(BASE_BUILD).placed
 	@status=0; \
 	$(MAKE) --no-print-directory --jobs=2 --output-sync=line signoff-base signoff-north || status=1; \
 	$(NORTH_MAKE) revisions-compared || status=1; \
@@ -253,11 +251,16 @@ signoff:
 
 signoff-base:
 	@status=0; \
-	$(BASE_MAKE) final views final-clock-reports congestion-map || status=1; \
+	$(BASE_MAKE) $(BASE_BUILD)/3_place.odb || status=1; \
+	echo $$status > $(BASE_BUILD).placed; \
+	[ $$status = 0 ] && $(BASE_MAKE) final views final-clock-reports congestion-map || status=1; \
 	echo $$status > $(BASE_BUILD).stages; \
 	[ $$status = 0 ] && $(BASE_MAKE) signoff-design
 
 signoff-north:
+	$(NORTH_MAKE) $(NORTH_BUILD)/2_floorplan.odb
+	@until [ -f $(BASE_BUILD).placed ]; do sleep 30; done; \
+	[ "$$(cat $(BASE_BUILD).placed)" = 0 ] || { echo "signoff-north: the base's placement failed"; exit 1; }
 	$(NORTH_MAKE) final views final-clock-reports congestion-map
 	@until [ -f $(BASE_BUILD).stages ]; do sleep 30; done; \
 	[ "$$(cat $(BASE_BUILD).stages)" = 0 ] || { echo "signoff-north: the base's stages failed"; exit 1; }

@@ -89,6 +89,53 @@ proc driver_of {net} {
   return ""
 }
 
+# REGISTERS ON BRANCH NETS
+# The builder can leave a register on a net that also drives tree buffers. In the refit's
+# tree (R12N) one flop hung on a level-six branch net whose buffers spread over 77 um, and its
+# clock pin slew was 77.1 ps at TT against the 60 ps limit. Each such register moves to the leaf
+# net below that branch whose driver is nearest, so that it keeps its gating. Clock gates
+# stay where the builder put them.
+proc branch_registers {} {
+  set moved 0
+  foreach net [$::block getNets] {
+    set registers {}
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+          && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      } elseif {[is_tree_cell $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        # The builder's dummy loads (clkload) drive nothing and don't count.
+        lappend below [[$inst findITerm Y] getNet]
+      }
+    }
+    if {![llength $registers] || ![llength $below]} continue
+    set leaves {}
+    foreach output $below { lappend leaves {*}[leaf_nets $output] }
+    if {![llength $leaves]} {
+      error "clock: [$net getName] drives registers and buffers but no leaf below it"
+    }
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance 1e30
+      foreach leaf $leaves {
+        lassign [driver_location $leaf] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "clock: register %s moved from branch %s to leaf %s, driver %.1f um away" \
+        [[$iterm getInst] getName] [$net getName] [$best getName] [expr {$best_distance / $::dbu}]]
+    }
+  }
+  puts "clock: $moved registers moved from branch nets to leaves"
+}
+
 # The timer's names carry no escapes
 proc sta_name {name} {
   return [string map {\\ {}} $name]
@@ -107,6 +154,8 @@ proc driver_location {net} {
 # An SRAM clock pin loads its leaf with 25 fF, about fifty flops, so each SRAM takes a leaf
 # of its own where its gate has enough of them, and the leaf buffer is upsized to keep the
 # clock pin slew under 60 ps at TT.
+branch_registers
+
 set sram_leaf_buffer BUFx16f_ASAP7_75t_L
 set used_leaves {}
 foreach entry $sram_clocks {

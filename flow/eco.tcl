@@ -189,6 +189,8 @@ if {[file exists $report_dir/eco_congestion_repair.rpt] && [file size $report_di
 }
 
 # ROUTE AND FILL
+# Detailed routing alone takes the lock's thread count (ROUTE_THREADS).
+set_thread_count $route_threads
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[detailed_route_num_drvs]} {
   error "eco: detailed routing ended with [detailed_route_num_drvs] violations"

@@ -82,6 +82,8 @@ report_tns
 
 # DETAILED ROUTE
 # ASAP7 has no antenna rules in its technology LEF, so there is nothing to repair.
+# Detailed routing alone takes the lock's thread count (ROUTE_THREADS).
+set_thread_count $route_threads
 detailed_route \
   -output_drc $report_dir/5_route_drc.rpt \
   -droute_end_iter 64 \

@@ -6,6 +6,7 @@ set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUI
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
 
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
