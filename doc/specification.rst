@@ -228,7 +228,7 @@ Reset assertion is asynchronous and release is synchronous (``srs_reset_sync``, 
 Modes and test
 --------------
 
-The modes are ``func`` and ``shift``. Scan is full, with eight chains: chains 0 to 5 on core_clk, chain 6 on cfg_clk and chain 7 on fab_clk, so no chain mixes clocks. scan_en selects the shift path of every scan flip-flop and opens every clock gate through its test enable. scan_mode is 1 in the shift mode and bypasses the reset synchronizers, whose own flip-flops stay out of the chains. The flow replaces every flip-flop but the synchronizers' with SDFHx1 after synthesis and stitches the chains by location after placement. SDFHx1 has only an inverted output, so a chain inverts its data at every stage, which the scan shift simulation accounts for.
+The modes are ``func`` and ``shift``. Scan is full, with eight chains: chains 0 to 5 on core_clk, chain 6 on cfg_clk and chain 7 on fab_clk, so no chain mixes clocks. scan_en selects the shift path of every scan flip-flop and opens every clock gate through its test enable. scan_mode is 1 in the shift mode and bypasses the reset synchronizers, whose own flip-flops stay out of the chains. The flow replaces every flip-flop but the synchronizers' with SDFHx1 after synthesis and stitches the chains by location after placement. The refit takes the base's chains unchanged (section Refit floorplan). SDFHx1 has only an inverted output, so a chain inverts its data at every stage, which the scan shift simulation accounts for.
 
 Floorplan
 ---------
@@ -303,6 +303,8 @@ The refit is built from the base's synthesized netlist with the same clocks, con
 - The middle band between the north and south lane banks narrows by the same amount, from about 63 um to about 51 um. The band holds the multiply-adds and the vector network's broadcast, and the hold buffers of the SRAM inputs sit in the lane channels, which keep their width. The refit's placement (R10N) was legal, with a worst setup slack of -42.5 ps on ideal clocks against -55.7 ps for the base (R10), so the narrower band did not crowd the broadcast.
 - The pass-through columns reach up to half the core height, so they are 4.0 um wide instead of 3.0 um.
 - West, east and south pins keep their coordinates. West and east pins lie below y = 60 um in both revisions, so none is in the strip. North pins keep their x positions and order, and move south with the edge by exactly 11.88 um.
+- The scan chains keep the base's order and membership, because the refit's netlist must equal the base's (the frozen logic of its sign-off configuration). The stitch reads them from the base's placed database instead of choosing flops by the refit's own locations, so a chain's wires are as long as the moved flops make them and hold repair covers the difference. R12N, stitched by its own locations, differed from the base in 14,936 scan inputs.
+- The clock tree is built anew. A register that the tree builder leaves on a branch net, as one flop was in R12N (clock pin slew 77.1 ps at TT on a branch whose buffers span 77 um), moves to the nearest leaf below that branch.
 - On the base's cell area of 17,123 um2 (R09), the refit comes to 54.6% of its free area. The specification's figure of about 55.5% assumes a base at exactly 50%, so the refit's own utilization check aims at 55.5% with the band of the base.
 
 Timing budgets

@@ -148,9 +148,27 @@ Runs
      - 0
      - 0 (router)
      - 17,314 final
+   * - R13
+     - ca04109
+     - release run, base: every stage from an empty build folder, whole sign-off run and own checks: SIGNOFF PASS
+     - +27.0 ps (SS, sign-off); shift +17.0 ps
+     - 0
+     - +4.7 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,338 final
+   * - R13N
+     - ca04109
+     - release run, refit: every stage and whole sign-off run: SIGNOFF FAIL on hold (3 scan inputs, listed in signoff/pending)
+     - +3.9 ps (SS, sign-off); shift +116.6 ps
+     - 0
+     - -6.0 ps (FF, sign-off), 3 endpoints
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,356 final
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R12b's main figures, as ``signoff run --record`` wrote them (R09's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R13's and R13N's main figures, as ``signoff run --record`` wrote them (R12b's and R12N's before); the sign-off command's record check compares later runs with it.

@@ -16,16 +16,16 @@ kokopu_srs,timed_endpoints,67078
 kokopu_srs,wire_length_um,850142
 kokopu_srs_north,bench_pass_cycles,321
 kokopu_srs_north,bench_quiet_step_cycles,324
-kokopu_srs_north,cell_area_um2,17111.4
+kokopu_srs_north,cell_area_um2,17153.5
 kokopu_srs_north,core_area_um2,39969.9
 kokopu_srs_north,die_area_um2,40904.3
 kokopu_srs_north,excepted_endpoints,5748
 kokopu_srs_north,exceptions,9
-kokopu_srs_north,hold_slack_ns,0.005796
+kokopu_srs_north,hold_slack_ns,-0.005988
 kokopu_srs_north,max_delays_ns,1
 kokopu_srs_north,period_ns,1.111
-kokopu_srs_north,power_mw,91.3168
-kokopu_srs_north,setup_slack_ns,0.004907
+kokopu_srs_north,power_mw,91.7542
+kokopu_srs_north,setup_slack_ns,0.003928
 kokopu_srs_north,synth_cells,119677
 kokopu_srs_north,timed_endpoints,67078
-kokopu_srs_north,wire_length_um,856515
+kokopu_srs_north,wire_length_um,1.01624e+06

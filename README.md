@@ -2,35 +2,35 @@
 
 Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics simulator for hardware-in-the-loop test. Each simulation step it solves the nodal equations of a 32-node converter subcircuit whose diodes and IGBTs are two-region piecewise-linear devices, re-evaluates every device's region, and repeats until the region pattern settles or an iteration cap is reached. The inverse of the conductance matrix is kept in FP32, and each region change is applied as a rank-one update. The tile is one flat ASAP7 block, `kokopu_srs`, at 900 MHz with 16 SRAM macros: four solve lanes with a fused multiply-add and three banks each, a device evaluator, an element unit for the inductor and capacitor companions, a probe buffer, a step sequencer, an AXI4-Lite host port, and a two-stage fabric pass-through on its own clock.
 
-![Base revision, routed (R12b)](runs/layout_routed.png)
+![Base revision, routed (R13)](runs/layout_routed.png)
 
-![Refit (north), routed (R12N)](runs/layout_north_routed.png)
+![Refit (north), routed (R13N)](runs/layout_north_routed.png)
 
 ## Targets and results
 
-**Base revision (`kokopu_srs`): signed off.** R12b, on commit 2b3672c, ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every project check in `make signoff-design` passed (exit 0). R12 built every stage from an empty build folder on commit 9f06227 and was stopped in its sign-off run when its ECO stage ended 3.28 ps short of setup; R12b reran the balance stage (with a new setup pass), the final stage, the views, the whole `signoff run` and the own checks on commit 2b3672c over the same build folder, reusing synthesis to ECO by their content keys. So the PASS is not yet from one command on an empty build folder; that is the release run's (`runs/r12_closing_run.rst`).
+**Base revision (`kokopu_srs`): signed off.** The release run R13 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit ca04109 with an empty build folder, which built both revisions. For the base it ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every project check passed (`runs/r13_release_run.rst`). Its figures equal those of R12b, the earlier PASS that had reused stages.
 
-**Refit (`kokopu_srs_north`): not signed off.** R12N built the refit from the same netlist to its final database, and its whole sign-off run (commit 2b3672c) ended `SIGNOFF FAIL kokopu_srs_north (not signed off): 27 passed; failed: frozen, clocks`. frozen/logic finds 14,936 registers whose inputs differ from the base's final database: the scan chains are stitched by location after placement in each revision, so each scan flop's SI input comes from another flop (`g_lane[0].u_lane.count[0]`: SI `_000202_` in the base, `_000201_` in the refit). The fix is to stitch the refit in the base's chain order, which reruns the refit from placement. clocks fails on one clock pin, `u_element.kind_pipe[4]$_DFF_P_/CLK`, at 77.1 ps of slew at TT against 60 ps in both modes; the refit's tree stage already showed that pin at 84 ps at FF. Every timing, electrical, layout and function check passed (`runs/r12_closing_run.rst`).
+**Refit (`kokopu_srs_north`): not signed off.** In the same release run the refit (R13N) ended `SIGNOFF FAIL kokopu_srs_north (not signed off): 28 passed; failed: slack`. Hold misses at FF by 6.0 ps on three scan inputs of lane 3 that are fed from flops of lane 2's multiply-add 58 um away (`g_lane[2].u_lane.u_fma.s3_operand_x[36]` to `g_lane[3].u_lane.result_pipe[12]/SI`, -6.0, -3.3 and -0.6 ps, in both modes). The refit keeps the base's chain order, which the frozen logic requires, so these hops are short in the base and long here; the ECO stage's hold repair, with its 8 ps margin before the full reroute, put no buffer on them, and after the reroute they missed. The two classes that failed R12N are closed: frozen passes with the base's chain order, and the worst clock pin slew is 39.4 ps. The miss is listed in `signoff/pending` (`runs/r13_release_run.rst`).
 
-| Target | Base, R12b | Refit, R12N |
+| Target | Base, R13 | Refit, R13N |
 | --- | --- | --- |
-| core_clk 900 MHz at SS with 5% OCV, after routing, sign-off parasitics | +27.0 ps (func), +17.0 ps (shift) | +4.9 ps (func), +129.0 ps (shift) |
-| Hold at FF, every mode | +4.7 ps (port `step_in_data[26]`, both modes) | +5.8 ps |
+| core_clk 900 MHz at SS with 5% OCV, after routing, sign-off parasitics | +27.0 ps (func), +17.0 ps (shift) | +3.9 ps (func), +116.6 ps (shift) |
+| Hold at FF, every mode | +4.7 ps (port `step_in_data[26]`, both modes) | -6.0 ps, 3 of 33,139 endpoints (scan inputs in lane 3), open |
 | cfg_clk (core_clk / 2) and fab_clk 1.0 GHz | every path of both clocks within the figures above | every path of both clocks within the figures above |
-| core_clk and cfg_clk balanced (at most 10 ps apart at the registers) | -7.3 / +1.4 / +7.3 ps at SS / TT / FF | -5.0 / +2.0 / +5.4 ps at SS / TT / FF |
-| Slew, capacitance, fanout | 0 pins over at every corner in both modes; worst slew 306 ps at FF against 320 | 0 pins over; worst slew 293 ps at SS; one clock pin at 77.1 ps against the clock slew limit of 60 ps (fails clocks) |
+| core_clk and cfg_clk balanced (at most 10 ps apart at the registers) | -7.3 / +1.4 / +7.3 ps at SS / TT / FF | +5.0 / +6.3 / +4.9 ps at SS / TT / FF |
+| Slew, capacitance, fanout | 0 pins over at every corner in both modes; worst slew 306 ps at FF against 320; worst clock pin 39.9 ps against 60 | 0 pins over; worst clock pin 39.4 ps against 60 |
 | Quiet step at most 340 cycles | 324 (workload); 338 worst case (16 sources on one node, R10's bench run) | same RTL |
 | Update pass or re-solve at most 330 cycles | 321 | same RTL |
-| About 50,000 cells | 119,677 at synthesis (111,812 logic cells), 129,498 placed; open against the plan, see below | same netlist |
+| About 50,000 cells | 119,677 at synthesis (111,812 logic cells), 129,498 placed; open against the plan, see below | same netlist; 129,897 placed |
 | Die area at most 44,440 um2 (refit: also at most 40,910 um2) | 44,433 um2 (297.054 x 149.580 um) | 40,904 um2 (297.054 x 137.700 um) |
-| Utilization: 50% (refit 55.5%) of the area free of macros and halos, within 2.5 points | 49.8% (own definition, below) | 55.2% |
-| SLVT at most 28% of cells | 4.2% | 4.2% |
-| Static IR drop at most 3% per rail | 0.81% (5.65 mV) at the workload power of 91.4 mW, of which 60.5 mW is the macros' stated power | 1.05% at 91.3 mW |
-| Bench, coverage and mutants | every run passes; 99.2% lines, 98.2% branches; 96.7% and 80% of mutants caught | same RTL |
-| Equivalence, RTL match, gate-level simulation, crossings | all pass; the RTL match proves 16,372 of 16,384 registers, and 12 compare points of the probe buffer's beat counters and header rest on 20,000 random cycles (the tool's note: not a full proof) | all pass; [frozen] logic fails on the scan order (above) |
+| Utilization: 50% (refit 55.5%) of the area free of macros and halos, within 2.5 points | 49.8% (own definition, below) | 55.4% |
+| SLVT at most 28% of cells | 4.2% | 4.3% |
+| Static IR drop at most 3% per rail | 0.81% (5.65 mV) at the workload power of 91.4 mW, of which 60.5 mW is the macros' stated power | 1.06% (7.42 mV) at 91.8 mW |
+| Bench, coverage and mutants | every run passes; 99.2% lines, 98.2% branches; 96.7% and 80% of mutants caught | same RTL, same figures |
+| Equivalence, RTL match, gate-level simulation, crossings | all pass; the RTL match proves 16,372 of 16,384 registers, and 12 compare points of the probe buffer's beat counters and header rest on 20,000 random cycles (the tool's note: not a full proof) | all pass; [frozen] ports, logic and pin order pass against the base's final database |
 | DRC, LVS, routing | pass: 0 router violations, 0 DRC violations on the deck's 258 rules, LVS traced to the cells' pins (ASAP7 has no LVS deck) | pass: 0 router violations, 0 DRC violations |
 
-The SRAMs have only a typical timing view, so every timing and power figure on a path through a macro is an estimate. The record figures of R12b are in `runs/signoff.csv` (`--record`).
+The SRAMs have only a typical timing view, so every timing and power figure on a path through a macro is an estimate. The record figures of R13 and R13N are in `runs/signoff.csv` (`--record`).
 
 LANES is 4. At the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units. On the RTL of commit 43a66ea the same synthesis gave 122,320 cells at LANES = 4 and 106,625 at LANES = 2 (R01). Two lanes would come nearer 50,000, but they halve the solve rate and give 577-cycle quiet steps, which miss the specification's 340-cycle step bound. We therefore keep four lanes, and the cell count stays open against the plan. Nothing was padded or left out to move the count.
 
@@ -38,38 +38,38 @@ LANES is 4. At the first synthesis the design came to three times the planned 50
 
 The outlines are fixed in `flow/setup.tcl`, and the floorplan check fails on any other. Utilization is measured by `flow/check_utilization.tcl` as placed standard-cell area (taps and buffers included, fill excluded) over the core area less the macros and their halos.
 
-| Figure | Base (R12b final database) | Refit |
+| Figure | Base (R13 final database) | Refit (R13N) |
 | --- | --- | --- |
 | Die | 297.054 x 149.580 um, 44,433.3 um2 | 297.054 x 137.700 um, 40,904.3 um2 |
 | Core | 294.894 x 147.420 um, 43,473.3 um2 | 294.894 x 135.540 um, 39,969.9 um2 |
 | Macros | 7,194.1 um2 | 7,194.1 um2 |
 | Halos (1 um) | 1,429.0 um2 | 1,431.0 um2 |
 | Area free of macros and halos | 34,850.1 um2 | 31,344.8 um2 |
-| Standard cells (taps and buffers included, fill excluded) | 17,338.1 um2 | 17,313.6 um2 |
-| Utilization | 49.8% | 55.2% |
+| Standard cells (taps and buffers included, fill excluded) | 17,338.1 um2 | 17,355.7 um2 |
+| Utilization | 49.8% | 55.4% |
 
 The sign-off command reports 56.4% for the base under its own definition of utilization.
 
 ### Own checks
 
-The project's own checks stand beside `signoff` for what it does not measure. Each runs in `make signoff` and fails it on a miss, and each has a target that shows it failing on a broken input (`make backend-checks-bad`, `make check-floorplan-bad`, `make pin-comparison-bad`). On R12b's final database every broken input failed as expected.
+The project's own checks stand beside `signoff` for what it does not measure. Each runs in `make signoff` and fails it on a miss, and each has a target that shows it failing on a broken input (`make backend-checks-bad`, `make check-floorplan-bad`, `make pin-comparison-bad`). On R12b's final database, which R13 rebuilt unchanged, every broken input of `make backend-checks-bad` failed as expected; in R13 `make signoff` ran the broken copies of the pin comparison and the refit's utilization target (below).
 
-| Check | What it holds | Base, R12b |
+| Check | What it holds | Base, R13 |
 | --- | --- | --- |
 | `tests/scan_shift.sh` | a shift through each of the eight chains of the final netlist, with no broken, reordered or inverted bit | pass, 8 chains (2,502 or 2,503 x 6 on core_clk, 517 on cfg_clk, 552 on fab_clk) |
 | `tests/four_state.sh` | no control output unknown after either reset, in the RTL and the synthesized netlist (Icarus) | pass |
 | `flow/check_utilization.tcl` | utilization within 2.5 points of 50% (refit 55.5%) | pass, 49.8% |
 | `flow/check_slvt.py` | SLVT at most 28% of cells | pass, 4.2% |
-| `flow/report_sram_hold.tcl` | hold at FF on every SRAM input pin after routing | pass, at least 8.6 ps |
+| `flow/report_sram_hold.tcl` | hold at FF on every SRAM input pin after routing | pass, at least 8.4 ps |
 | `tests/full_sweeps.sh` | every cycle of the reset and stop sweeps, which the bench samples | pass |
 | `flow/check_floorplan.tcl` (CI) | outline, macros, pin sides, keep-outs, chains, routing layers and macro pins on M4 tracks on the placed database | pass in CI on the base; outline rule passes on the refit's floorplan |
 | `flow/check_clock_pair.tcl` | core_clk and cfg_clk mean arrivals at their registers within 10 ps at SS, TT and FF, routed database with extracted parasitics | pass, -7.3 / +1.4 / +7.3 ps |
 | `flow/views.tcl` read-backs | Liberty model against the block's port timing, LEF, GDS, netlist, SPEF and SDC each read back by a tool | pass; the model is within 0.44 ps of the block's own timing of the same 2,474 port figures without derates, at each of SS, TT and FF |
-| `flow/compare_pins.tcl` | every port of the two revisions: west, east and south pins unmoved, north pins in order and exactly 11.88 um lower, none in the strip | pass on the two final databases (R12b, R12N), 824 ports; the table is `doc/pin_comparison.rst`; fails on a broken copy with eight findings |
+| `flow/compare_pins.tcl` | every port of the two revisions: west, east and south pins unmoved, north pins in order and exactly 11.88 um lower, none in the strip | pass on the two final databases (R13, R13N), 824 ports; the table is `doc/pin_comparison.rst`; in R13 it failed on a broken copy with five findings shown (irq a track short, probe_valid moved into the strip, two north pins swapped) |
 
-On the refit's final database (R12N) the same checks all passed: scan shift, four-state, utilization 55.2% against its 55.5%, SLVT 4.2%, SRAM hold, clock pair -5.0 / +2.0 / +5.4 ps and the full sweeps.
+On the refit's final database (R13N) the same checks all passed: scan shift through the base's eight chains, four-state, utilization 55.4% against its 55.5%, SLVT 4.3% of 129,897 cells, SRAM hold at least 5.7 ps, clock pair +5.0 / +6.3 / +4.9 ps and the full sweeps. The base's final database failed the refit's utilization target (49.8%), as it must.
 
-`flow/report_clocks.tcl` reports skew and insertion delay by clock and by sink group (ungated and gated flops, clock gates, SRAM clock pins, port registers) at each corner, and `flow/congestion_map.tcl` draws the global router's usage from the routed database (`runs/congestion_routed.png`, R12: no overflow, 2.6% of the gcells outside the macros above 80%). `flow/worst_paths.py` lists the five worst setup and hold paths of a sign-off run by unit (R12b's are in its record). The SDC sets no clock-path transition limit, so no clock slew script is needed beyond sign-off's own clock check.
+`flow/report_clocks.tcl` reports skew and insertion delay by clock and by sink group (ungated and gated flops, clock gates, SRAM clock pins, port registers) at each corner, and `flow/congestion_map.tcl` draws the global router's usage from the routed database (`runs/congestion_routed.png`, R13: no overflow, 2.6% of the gcells outside the macros above 80%; `runs/congestion_north_routed.png`, R13N: no overflow, 5.7%). `flow/worst_paths.py` lists the five worst setup and hold paths of a sign-off run by unit (R13's and R13N's are in its record). The SDC sets no clock-path transition limit, so no clock slew script is needed beyond sign-off's own clock check.
 
 ## Documents
 
@@ -87,9 +87,9 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design and bench checks, mutants, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. The bench group runs beside the flow, and CI took 26.4 minutes on six shared cores in the measurement of `runs/ci_time.rst`, and 1,516 s (25.3 minutes) at the last stop; most of it is a single-threaded repair inside global placement. |
+| `make ci` | The test command: lock, design and bench checks, mutants, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. The bench group runs beside the flow, and CI took 26.4 minutes on six shared cores in the measurement of `runs/ci_time.rst`, and 1,443 s (24.1 minutes) at the last stop; most of it is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
-| `make signoff` | Both revisions from a clean checkout: every stage to GDS, ECO and balance included, the views, the whole `signoff run` and the project's own checks for each, side by side in their own build folders, then the pin comparison, its broken copy and the refit's utilization target on the base. Detailed routing and the sign-off runs take one lock in turn, since two of them outgrow the machine's memory. It has not yet run as one command; its serial part alone (four detailed routes and two sign-off runs of about an hour each at eight threads) comes to six to seven hours (`runs/r12_closing_run.rst`). `make signoff-design DESIGN=...` does one revision: R12b took 58 minutes from the balance stage on. |
+| `make signoff` | Both revisions from a clean checkout: every stage to GDS, ECO and balance included, the views, the whole `signoff run` and the project's own checks for each, side by side in their own build folders, then the pin comparison, its broken copy and the refit's utilization target on the base. The refit's placement starts once the base's has ended, since it takes the base's scan chains. Detailed routing (12 threads) and the sign-off runs (8 jobs) take one lock in turn, since two of them outgrow the machine's memory. The release run R13 took 20,279 s (5 hours 38 minutes). `make signoff-design DESIGN=...` does one revision. |
 | `make pin-comparison` | Compares the ports of the two revisions' final databases and writes `doc/pin_comparison.rst`. |
 | `make backend-checks`, `make backend-checks-bad` | The project's own checks on the final database, and each on a broken input. |
 | `make cases` | Regenerates the bench's case files from the reference model. |
