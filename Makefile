@@ -24,7 +24,7 @@ SCAN_ORDER_DB := $(if $(filter north,$(REVISION)),$(BASE_BUILD)/3_place.odb)
 
 # Detailed routing runs under a lock of its own (backend.mk) with more threads than the other
 # stages. Both counts are pinned, since results repeat only at a fixed thread count.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 
 export BUILD_DIR THREADS ROUTE_THREADS RTL_FILES RTL_INCLUDES REVISION SCAN_ORDER_DB
 export TMPDIR := /tmp

@@ -337,7 +337,7 @@ A core_clk stage has 1,111 ps, less 33 ps of uncertainty, about 60 ps for the cl
      - 3.0 ns
      - its clock at 10 ns
 
-Port delays count from the mean clock arrival at the port registers. Every input is driven by BUFx4_ASAP7_75t_R, clocks included, and every output drives 5 fF. The reset inputs are bounded by a set_max_delay of 1.0 ns. SLVT cells are kept to at most 28% of all cells, with LVT as the base flavour.
+Port delays count from the mean clock arrival at the port registers. Every input is driven by BUFx4_ASAP7_75t_R, clocks included, and every output drives 5 fF. The reset inputs are bounded by a set_max_delay of 1.0 ns. SLVT cells are kept to at most 28% of all cells, with LVT as the base flavour. Synthesis and the repairs map LVT and SLVT only. RVT cells stand only as the tap cells and, after the last routing, where the balance stage finds a hold path below zero at FF: the path's cells from its launching register on, the capturing register aside, then take RVT twins of the same footprint, which leave every wire as it is.
 
 Power
 -----

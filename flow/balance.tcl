@@ -54,13 +54,15 @@ proc gap_score {gaps} {
   return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
 }
 
-proc faster_twin {inst} {
+# The twin of an LVT cell in another flavour (SL or R), with the same footprint
+proc flavour_twin {inst tag} {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} { return "" }
+  if {![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_$tag" twin]} { return "" }
   set master [[ord::get_db] findMaster $twin]
   if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} { return "" }
   return $master
 }
+proc faster_twin {inst} { return [flavour_twin $inst SL] }
 
 # Buffers and inverters of a clock's tree by depth from its port. The walk stops at clock
 # gates, so every level above them is common to all the clock's registers.
@@ -117,19 +119,15 @@ foreach level [tree_levels $late] {
 puts [format "balance: after, %d cells of %s to SLVT, core_clk minus cfg_clk %.1f ps at SS, %.1f ps at FF" \
   $kept $late {*}$gaps]
 
-# SETUP
-# The ECO stage repairs setup with an 8 ps margin on the wires of the route stage and then
-# routes every net again. The new wires can take more than that margin back: R12's ECO stage
-# ended at -3.3 ps at SS on its own extraction. The cells of each path below the margin, from
-# its start point on (the clock tree is left alone), take SLVT twins of the same footprint,
-# which need no new wires. A path's swaps are undone if they take the worst hold slack at FF
-# below the lower of its value before this pass and 1 ps.
-set setup_margin 2.0
+# PATHS
 proc worst_ps {delay} { return [expr {1e12 * [sta::worst_slack_cmd $delay]}] }
 # A path end is freed when a swap changes the timing graph, so the cells of every path are
-# collected, by name, before the first swap.
-proc path_cells {path_end} {
+# collected, by name, before the first swap. The endpoint's own cell is left out when asked:
+# a hold repair slows the launch and the data, not the capturing register.
+proc path_cells {path_end {with_end 1}} {
   set start [get_full_name [get_property $path_end startpoint]]
+  set end_cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+  set end_name [expr {[llength $end_cell] ? [get_full_name $end_cell] : ""}]
   set cells {}
   set on_data 0
   foreach point [get_property $path_end points] {
@@ -137,11 +135,83 @@ proc path_cells {path_end} {
     if {[get_full_name $pin] eq $start} { set on_data 1 }
     if {!$on_data} continue
     set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell]} { lappend cells [[sta::sta_to_db_inst $cell] getName] }
+    if {![llength $cell]} continue
+    if {!$with_end && [get_full_name $cell] eq $end_name} continue
+    lappend cells [[sta::sta_to_db_inst $cell] getName]
   }
   return [lsort -unique $cells]
 }
+# Each named cell that has a twin by the given procedure takes it. The cells and their old
+# masters are returned, so that the swaps can be undone.
+proc swap_twins {names twin_proc} {
+  set swapped {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    set twin [$twin_proc $inst]
+    if {$twin eq ""} continue
+    lappend swapped [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+  }
+  return $swapped
+}
+proc undo_twins {swapped} {
+  foreach entry $swapped { lassign $entry inst master; $inst swapMaster $master }
+}
 set block [ord::get_db_block]
+set setup_margin 2.0
+
+# HOLD
+# The ECO stage repairs hold with an 8 ps margin on the wires of the route stage and then
+# routes every net again, which moves clock and data wires alike. R13N's refit came out of it
+# at -6.0 ps at FF on three scan inputs of lane 3 fed straight from flops of lane 2's
+# multiply-add, 55 um away with no cell between: against the route stage's wires, the launch
+# clock arrived 5.7 ps earlier and the data wire was 7.3 ps faster (14.2 ps to 6.8 ps), which
+# took the slack from +9.9 ps to -6.0 ps. The flow's extraction gave the sign-off figure to
+# 0.1 ps there. The cells of each path below zero at FF, from its start point on but without
+# the capturing register, take RVT twins of the same footprint, which need no new wires; on
+# such a scan hop the launching flop is the only cell. A path's swaps are kept if they raise
+# its slack and leave the worst setup slack at SS no lower than the lower of its value before
+# this pass and the setup margin.
+proc slower_twin {inst} { return [flavour_twin $inst R] }
+# The endpoint is found again by name, a pin or an output port, since swaps free path ends.
+proc endpoint_hold {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} { set object [get_ports -quiet $name] }
+  return [get_property [find_timing_paths -path_delay min -to $object] slack]
+}
+set setup_floor [expr {min([worst_ps max], $setup_margin)}]
+puts [format "balance: hold before, worst %.2f ps, setup %.2f ps" [worst_ps min] [worst_ps max]]
+set hold_paths [lmap path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max 0.0] {list [get_full_name [get_property $path_end endpoint]] [path_cells $path_end 0]}]
+set kept 0
+set undone 0
+foreach entry $hold_paths {
+  lassign $entry endpoint names
+  set slack [endpoint_hold $endpoint]
+  set swapped [swap_twins $names slower_twin]
+  if {![llength $swapped]} continue
+  set after [endpoint_hold $endpoint]
+  set keep [expr {$after > $slack && [worst_ps max] >= $setup_floor}]
+  if {!$keep} {
+    undo_twins $swapped
+    incr undone
+  } else {
+    foreach item $swapped { lappend swaps [[lindex $item 0] getName] }
+    incr kept [llength $swapped]
+  }
+  puts [format "balance: hold path to %s, %.2f ps to %.2f ps, %d cells to RVT%s" $endpoint $slack $after \
+    [llength $swapped] [expr {$keep ? "" : ", undone"}]]
+}
+puts [format "balance: hold after, %d paths below zero, %d cells to RVT, %d paths undone, worst %.2f ps, setup %.2f ps" \
+  [llength $hold_paths] $kept $undone [worst_ps min] [worst_ps max]]
+
+# SETUP
+# The ECO stage repairs setup with an 8 ps margin on the wires of the route stage and then
+# routes every net again. The new wires can take more than that margin back: R12's ECO stage
+# ended at -3.3 ps at SS on its own extraction. The cells of each path below the margin, from
+# its start point on (the clock tree is left alone), take SLVT twins of the same footprint,
+# which need no new wires. A path's swaps are undone if they take the worst hold slack at FF
+# below the lower of its value before this pass and 1 ps.
 set hold_floor [expr {min([worst_ps min], 1.0)}]
 puts [format "balance: setup before, worst %.2f ps, hold %.2f ps" [worst_ps max] [worst_ps min]]
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -151,17 +221,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set kept 0
   set undone 0
   foreach names $paths {
-    set swapped {}
-    foreach name $names {
-      set inst [$block findInst $name]
-      set twin [faster_twin $inst]
-      if {$twin eq ""} continue
-      lappend swapped [list $inst [$inst getMaster]]
-      $inst swapMaster $twin
-    }
+    set swapped [swap_twins $names faster_twin]
     if {![llength $swapped]} continue
     if {[worst_ps min] < $hold_floor} {
-      foreach entry $swapped { lassign $entry inst master; $inst swapMaster $master }
+      undo_twins $swapped
       incr undone
     } else {
       foreach entry $swapped { lappend swaps [[lindex $entry 0] getName] }

@@ -15,8 +15,8 @@ set lef_dir $platform_dir/lef
 set site asap7sc7p5t
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 
-# LVT is the base flavour and SLVT the fast one. RVT is read only for the port driver that the
-# SDC names and for the tap cell.
+# LVT is the base flavour and SLVT the fast one. RVT is not mapped: it serves the port driver
+# that the SDC names, the tap cell, and the balance stage's hold swaps after the last routing.
 set flavours {LVT SLVT RVT}
 set mapped_flavours {LVT SLVT}
 set cell_lefs {}
