@@ -101,14 +101,14 @@ The faults below were found in the plan before design work, by working concrete 
      - The refit's strip leaves 31,347 um2 free of macros and halos, so the base's 17,123 um2 of cells come to 54.6% there, outside the utilization check's band of 50% plus or minus 2.5 points, and the specification's 55.5% fails it too.
      - high
      - The refit's utilization check aims at 55.5% with the same band of 2.5 points.
-     - The utilization check on the refit's final database at its own target (R13N: 55.4%, pass), and on the base's final database at the refit's target, where it must fail (R13: 49.8%, fail; ``make check-utilization-revision-bad`` in ``make signoff``).
+     - The utilization check on the refit's final database at its own target (R14N: 55.4%, pass), and on the base's final database at the refit's target, where it must fail (R14: 49.8%, fail; ``make check-utilization-revision-bad`` in ``make signoff``).
    * - 19
      - A limits file that holds only the refit's die goal does not validate, because it lacks the kind.
      - low
-     - The refit's limits file holds kind, kit and its die goal, and the refit's configuration includes both limits files, so the base's goal of 44,440 um2 binds the refit as well (40,904 um2; R13N's goals check passed 4 of 4 items).
+     - The refit's limits file holds kind, kit and its die goal, and the refit's configuration includes both limits files, so the base's goal of 44,440 um2 binds the refit as well (40,904 um2; R14N's goals check passed 4 of 4 items).
      - signoff validate on the refit's configuration passes.
    * - 20
      - Nothing holds the core_clk and cfg_clk trees together after routing. The tree stage balances them on an M5 wire estimate, and R09's routed database had cfg_clk 24.8 ps ahead of core_clk at SS, taken straight off the hold margin of paths from cfg_clk to core_clk.
      - medium
      - The mean arrivals at the registers of the two clocks must differ by at most 10 ps at every corner on the routed database. The ECO stage balances the pair again on extracted parasitics with pads on the cfg_clk pad chain.
-     - make clock-pair on the final database at SS, TT and FF, in make signoff; make clock-pair-bad shows it failing with 50 ps of source latency on cfg_clk. R09 fails it at every corner (+24.8, +23.6 and +22.2 ps). R13 passes at -7.3 / +1.4 / +7.3 ps and R13N at +5.0 / +6.3 / +4.9 ps at SS / TT / FF.
+     - make clock-pair on the final database at SS, TT and FF, in make signoff; make clock-pair-bad shows it failing with 50 ps of source latency on cfg_clk. R09 fails it at every corner (+24.8, +23.6 and +22.2 ps). R14 passes at -7.3 / +1.4 / +7.3 ps and R14N at +5.0 / +6.3 / +4.9 ps at SS / TT / FF.

@@ -166,9 +166,27 @@ Runs
      - 0
      - 0 (routing, DRC and LVS pass)
      - 17,356 final
+   * - R14
+     - e4fdfe4
+     - release run, base: every stage from an empty build folder, whole sign-off run and own checks: SIGNOFF PASS (databases equal to R13's)
+     - +27.0 ps (SS, sign-off); shift +17.0 ps
+     - 0
+     - +4.7 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,338 final
+   * - R14N
+     - e4fdfe4
+     - release run, refit: every stage, hold paths below zero given RVT launch flops in the balance stage, whole sign-off run and own checks: SIGNOFF PASS
+     - +3.9 ps (SS, sign-off); shift +116.6 ps
+     - 0
+     - +2.7 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,356 final
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R13's and R13N's main figures, as ``signoff run --record`` wrote them (R12b's and R12N's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R14's and R14N's main figures, as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.

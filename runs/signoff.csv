@@ -21,10 +21,10 @@ kokopu_srs_north,core_area_um2,39969.9
 kokopu_srs_north,die_area_um2,40904.3
 kokopu_srs_north,excepted_endpoints,5748
 kokopu_srs_north,exceptions,9
-kokopu_srs_north,hold_slack_ns,-0.005988
+kokopu_srs_north,hold_slack_ns,0.002664
 kokopu_srs_north,max_delays_ns,1
 kokopu_srs_north,period_ns,1.111
-kokopu_srs_north,power_mw,91.7542
+kokopu_srs_north,power_mw,91.7541
 kokopu_srs_north,setup_slack_ns,0.003928
 kokopu_srs_north,synth_cells,119677
 kokopu_srs_north,timed_endpoints,67078

@@ -2,20 +2,20 @@
 
 Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics simulator for hardware-in-the-loop test. Each simulation step it solves the nodal equations of a 32-node converter subcircuit whose diodes and IGBTs are two-region piecewise-linear devices, re-evaluates every device's region, and repeats until the region pattern settles or an iteration cap is reached. The inverse of the conductance matrix is kept in FP32, and each region change is applied as a rank-one update. The tile is one flat ASAP7 block, `kokopu_srs`, at 900 MHz with 16 SRAM macros: four solve lanes with a fused multiply-add and three banks each, a device evaluator, an element unit for the inductor and capacitor companions, a probe buffer, a step sequencer, an AXI4-Lite host port, and a two-stage fabric pass-through on its own clock.
 
-![Base revision, routed (R13)](runs/layout_routed.png)
+![Base revision, routed (R14)](runs/layout_routed.png)
 
-![Refit (north), routed (R13N)](runs/layout_north_routed.png)
+![Refit (north), routed (R14N)](runs/layout_north_routed.png)
 
 ## Targets and results
 
-**Base revision (`kokopu_srs`): signed off.** The release run R13 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit ca04109 with an empty build folder, which built both revisions. For the base it ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every project check passed (`runs/r13_release_run.rst`). Its figures equal those of R12b, the earlier PASS that had reused stages.
+**Both revisions are signed off, and this is release 1.0.** The release run R14 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit e4fdfe4 with an empty build folder, which built both revisions. It ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, every project check passed on both, and the pin comparison passed (`runs/r14_release_run.rst`, `doc/release_notes.rst`).
 
-**Refit (`kokopu_srs_north`): not signed off.** In the same release run the refit (R13N) ended `SIGNOFF FAIL kokopu_srs_north (not signed off): 28 passed; failed: slack`. Hold misses at FF by 6.0 ps on three scan inputs of lane 3 that are fed from flops of lane 2's multiply-add 58 um away (`g_lane[2].u_lane.u_fma.s3_operand_x[36]` to `g_lane[3].u_lane.result_pipe[12]/SI`, -6.0, -3.3 and -0.6 ps, in both modes). The refit keeps the base's chain order, which the frozen logic requires, so these hops are short in the base and long here; the ECO stage's hold repair, with its 8 ps margin before the full reroute, put no buffer on them, and after the reroute they missed. The two classes that failed R12N are closed: frozen passes with the base's chain order, and the worst clock pin slew is 39.4 ps. The miss is listed in `signoff/pending` (`runs/r13_release_run.rst`).
+The base's databases are the same as in R13 and R12b, so its figures are too. In R13 the refit missed hold at FF by 6.0 ps on three scan inputs of lane 3, fed straight from flops of lane 2's multiply-add 55 um away in the base's chain order, which the frozen logic keeps. The ECO stage's full reroute, which follows its hold repair, had taken up to 16 ps off those paths. The balance stage now gives the cells of any hold path still below zero after the last routing their RVT twins of the same footprint, from the launching flop on, which changes no wire. In R14N that took three flops to RVT and the refit's hold to +2.7 ps.
 
-| Target | Base, R13 | Refit, R13N |
+| Target | Base, R14 | Refit, R14N |
 | --- | --- | --- |
 | core_clk 900 MHz at SS with 5% OCV, after routing, sign-off parasitics | +27.0 ps (func), +17.0 ps (shift) | +3.9 ps (func), +116.6 ps (shift) |
-| Hold at FF, every mode | +4.7 ps (port `step_in_data[26]`, both modes) | -6.0 ps, 3 of 33,139 endpoints (scan inputs in lane 3), open |
+| Hold at FF, every mode | +4.7 ps (port `step_in_data[26]`, both modes) | +2.7 ps (`g_lane[3].u_lane.in_data[22]` to `g_lane[3].u_lane.source_bank[0]`, both modes) |
 | cfg_clk (core_clk / 2) and fab_clk 1.0 GHz | every path of both clocks within the figures above | every path of both clocks within the figures above |
 | core_clk and cfg_clk balanced (at most 10 ps apart at the registers) | -7.3 / +1.4 / +7.3 ps at SS / TT / FF | +5.0 / +6.3 / +4.9 ps at SS / TT / FF |
 | Slew, capacitance, fanout | 0 pins over at every corner in both modes; worst slew 306 ps at FF against 320; worst clock pin 39.9 ps against 60 | 0 pins over; worst clock pin 39.4 ps against 60 |
@@ -30,7 +30,7 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 | Equivalence, RTL match, gate-level simulation, crossings | all pass; the RTL match proves 16,372 of 16,384 registers, and 12 compare points of the probe buffer's beat counters and header rest on 20,000 random cycles (the tool's note: not a full proof) | all pass; [frozen] ports, logic and pin order pass against the base's final database |
 | DRC, LVS, routing | pass: 0 router violations, 0 DRC violations on the deck's 258 rules, LVS traced to the cells' pins (ASAP7 has no LVS deck) | pass: 0 router violations, 0 DRC violations |
 
-The SRAMs have only a typical timing view, so every timing and power figure on a path through a macro is an estimate. The record figures of R13 and R13N are in `runs/signoff.csv` (`--record`).
+The SRAMs have only a typical timing view, so every timing and power figure on a path through a macro is an estimate. The record figures of R14 and R14N are in `runs/signoff.csv` (`--record`).
 
 LANES is 4. At the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units. On the RTL of commit 43a66ea the same synthesis gave 122,320 cells at LANES = 4 and 106,625 at LANES = 2 (R01). Two lanes would come nearer 50,000, but they halve the solve rate and give 577-cycle quiet steps, which miss the specification's 340-cycle step bound. We therefore keep four lanes, and the cell count stays open against the plan. Nothing was padded or left out to move the count.
 
@@ -38,7 +38,7 @@ LANES is 4. At the first synthesis the design came to three times the planned 50
 
 The outlines are fixed in `flow/setup.tcl`, and the floorplan check fails on any other. Utilization is measured by `flow/check_utilization.tcl` as placed standard-cell area (taps and buffers included, fill excluded) over the core area less the macros and their halos.
 
-| Figure | Base (R13 final database) | Refit (R13N) |
+| Figure | Base (R14 final database) | Refit (R14N) |
 | --- | --- | --- |
 | Die | 297.054 x 149.580 um, 44,433.3 um2 | 297.054 x 137.700 um, 40,904.3 um2 |
 | Core | 294.894 x 147.420 um, 43,473.3 um2 | 294.894 x 135.540 um, 39,969.9 um2 |
@@ -52,9 +52,9 @@ The sign-off command reports 56.4% for the base under its own definition of util
 
 ### Own checks
 
-The project's own checks stand beside `signoff` for what it does not measure. Each runs in `make signoff` and fails it on a miss, and each has a target that shows it failing on a broken input (`make backend-checks-bad`, `make check-floorplan-bad`, `make pin-comparison-bad`). On R12b's final database, which R13 rebuilt unchanged, every broken input of `make backend-checks-bad` failed as expected; in R13 `make signoff` ran the broken copies of the pin comparison and the refit's utilization target (below).
+The project's own checks stand beside `signoff` for what it does not measure. Each runs in `make signoff` and fails it on a miss, and each has a target that shows it failing on a broken input (`make backend-checks-bad`, `make check-floorplan-bad`, `make pin-comparison-bad`). `make backend-checks-bad` is not part of `make signoff`. It ran on R14's base database beside the release run, and every one of its 11 broken inputs failed as expected. In R14 `make signoff` ran the broken copies of the pin comparison and the refit's utilization target (below).
 
-| Check | What it holds | Base, R13 |
+| Check | What it holds | Base, R14 |
 | --- | --- | --- |
 | `tests/scan_shift.sh` | a shift through each of the eight chains of the final netlist, with no broken, reordered or inverted bit | pass, 8 chains (2,502 or 2,503 x 6 on core_clk, 517 on cfg_clk, 552 on fab_clk) |
 | `tests/four_state.sh` | no control output unknown after either reset, in the RTL and the synthesized netlist (Icarus) | pass |
@@ -65,11 +65,11 @@ The project's own checks stand beside `signoff` for what it does not measure. Ea
 | `flow/check_floorplan.tcl` (CI) | outline, macros, pin sides, keep-outs, chains, routing layers and macro pins on M4 tracks on the placed database | pass in CI on the base; outline rule passes on the refit's floorplan |
 | `flow/check_clock_pair.tcl` | core_clk and cfg_clk mean arrivals at their registers within 10 ps at SS, TT and FF, routed database with extracted parasitics | pass, -7.3 / +1.4 / +7.3 ps |
 | `flow/views.tcl` read-backs | Liberty model against the block's port timing, LEF, GDS, netlist, SPEF and SDC each read back by a tool | pass; the model is within 0.44 ps of the block's own timing of the same 2,474 port figures without derates, at each of SS, TT and FF |
-| `flow/compare_pins.tcl` | every port of the two revisions: west, east and south pins unmoved, north pins in order and exactly 11.88 um lower, none in the strip | pass on the two final databases (R13, R13N), 824 ports; the table is `doc/pin_comparison.rst`; in R13 it failed on a broken copy with five findings shown (irq a track short, probe_valid moved into the strip, two north pins swapped) |
+| `flow/compare_pins.tcl` | every port of the two revisions: west, east and south pins unmoved, north pins in order and exactly 11.88 um lower, none in the strip | pass on the two final databases (R14, R14N), 824 ports; the table is `doc/pin_comparison.rst`; in R14 it failed on a broken copy with five findings shown (irq a track short, probe_valid moved into the strip, two north pins swapped) |
 
-On the refit's final database (R13N) the same checks all passed: scan shift through the base's eight chains, four-state, utilization 55.4% against its 55.5%, SLVT 4.3% of 129,897 cells, SRAM hold at least 5.7 ps, clock pair +5.0 / +6.3 / +4.9 ps and the full sweeps. The base's final database failed the refit's utilization target (49.8%), as it must.
+On the refit's final database (R14N) the same checks all passed: scan shift through the base's eight chains, four-state, utilization 55.4% against its 55.5%, SLVT 4.3% of 129,897 cells, SRAM hold at least 5.7 ps, clock pair +5.0 / +6.3 / +4.9 ps and the full sweeps. The base's final database failed the refit's utilization target (49.8%), as it must.
 
-`flow/report_clocks.tcl` reports skew and insertion delay by clock and by sink group (ungated and gated flops, clock gates, SRAM clock pins, port registers) at each corner, and `flow/congestion_map.tcl` draws the global router's usage from the routed database (`runs/congestion_routed.png`, R13: no overflow, 2.6% of the gcells outside the macros above 80%; `runs/congestion_north_routed.png`, R13N: no overflow, 5.7%). `flow/worst_paths.py` lists the five worst setup and hold paths of a sign-off run by unit (R13's and R13N's are in its record). The SDC sets no clock-path transition limit, so no clock slew script is needed beyond sign-off's own clock check.
+`flow/report_clocks.tcl` reports skew and insertion delay by clock and by sink group (ungated and gated flops, clock gates, SRAM clock pins, port registers) at each corner, and `flow/congestion_map.tcl` draws the global router's usage from the routed database (`runs/congestion_routed.png`, R14: no overflow, 2.6% of the gcells outside the macros above 80%; `runs/congestion_north_routed.png`, R14N: no overflow, 5.7%). `flow/worst_paths.py` lists the five worst setup and hold paths of a sign-off run by unit (R14's and R14N's are in its record). The SDC sets no clock-path transition limit, so no clock slew script is needed beyond sign-off's own clock check.
 
 ## Documents
 
@@ -89,7 +89,7 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 | --- | --- |
 | `make ci` | The test command: lock, design and bench checks, mutants, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. The bench group runs beside the flow, and CI took 26.4 minutes on six shared cores in the measurement of `runs/ci_time.rst`, and 1,443 s (24.1 minutes) at the last stop; most of it is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
-| `make signoff` | Both revisions from a clean checkout: every stage to GDS, ECO and balance included, the views, the whole `signoff run` and the project's own checks for each, side by side in their own build folders, then the pin comparison, its broken copy and the refit's utilization target on the base. The refit's placement starts once the base's has ended, since it takes the base's scan chains. Detailed routing (12 threads) and the sign-off runs (8 jobs) take one lock in turn, since two of them outgrow the machine's memory. The release run R13 took 20,279 s (5 hours 38 minutes). `make signoff-design DESIGN=...` does one revision. |
+| `make signoff` | Both revisions from a clean checkout: every stage to GDS, ECO and balance included, the views, the whole `signoff run` and the project's own checks for each, side by side in their own build folders, then the pin comparison, its broken copy and the refit's utilization target on the base. The refit's placement starts once the base's has ended, since it takes the base's scan chains. Detailed routing (14 threads) and the sign-off runs (8 jobs) take one lock in turn, since two of them outgrow the machine's memory. The release run R14 took 17,119 s (4 hours 45 minutes). `make signoff-design DESIGN=...` does one revision. |
 | `make pin-comparison` | Compares the ports of the two revisions' final databases and writes `doc/pin_comparison.rst`. |
 | `make backend-checks`, `make backend-checks-bad` | The project's own checks on the final database, and each on a broken input. |
 | `make cases` | Regenerates the bench's case files from the reference model. |
