@@ -40,4 +40,4 @@ Open items
 - The SRAMs have only a typical view, so every timing and power figure through a macro is an estimate.
 - CI takes about 24 minutes against an aim of 20; most of it is a single-threaded repair inside timing-driven global placement.
 - The tree stage's cfg_clk pad chain ends in a BUFx2 that drives a long net to the root, which is why the pair is balanced again after routing. In the refit the ECO stage's two pads moved the pair from +37.8 ps to -31.1 ps at SS once routed, and the balance stage brought it back to +5.0 ps. The pads' legalized placement was not read.
-- ``make backend-checks-bad`` is not part of ``make signoff``. In R14 it ran on the base's final database only, where every broken input failed.
+- ``make backend-checks-bad`` is not part of ``make signoff``. It ran on the final databases of R14 and R14N by hand, where every broken input failed.

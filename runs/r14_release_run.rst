@@ -359,12 +359,12 @@ The pin comparison of the two final databases passed for all 824 ports, and ``do
    FAIL s_axil_wdata[0] moved by (1.008, -11.880) um, not (0.000, -11.880)
    FAIL s_axil_wdata[1] moved by (-1.008, -11.880) um, not (0.000, -11.880)
 
-The base's final database failed the refit's utilization target (``utilization: FAIL 49.8%, target 55.5% within 2.5 points``). The make then exited with status 0.
+The base's final database failed the refit's utilization target (``utilization: FAIL 49.8%, target 55.5% within 2.5 points``). The make then exited with status 0. After it, ``make backend-checks-bad`` ran on the refit's final database (21:01 to 21:16), and each of its 11 broken inputs failed as expected.
 
 Unchecked and open
 ~~~~~~~~~~~~~~~~~~
 
 - Hold is thin in both revisions: +4.7 ps in the base at a port input and +2.7 ps in the refit. The balance stage judges hold on the flow's extraction with both corners loaded; on the refit's worst paths it gave the sign-off figure to 0.1 ps, and on the base it read 0.33 ps where sign-off reads 4.7 ps.
-- ``make backend-checks-bad`` ran on the base's final database only, not on the refit's.
+- ``make backend-checks-bad`` is not part of ``make signoff``; it ran on both final databases by hand, beside and after the run.
 - The ECO stage's pads on cfg_clk moved the refit's pair from an estimated -7.2 ps to -31.1 ps at SS once routed; the balance stage brought it to +5.0 ps with seven SLVT swaps. The pads' placement after legalization was not read.
 - The ECO stage still routes every signal net again (33 and 39 minutes at 14 threads).

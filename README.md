@@ -52,7 +52,7 @@ The sign-off command reports 56.4% for the base under its own definition of util
 
 ### Own checks
 
-The project's own checks stand beside `signoff` for what it does not measure. Each runs in `make signoff` and fails it on a miss, and each has a target that shows it failing on a broken input (`make backend-checks-bad`, `make check-floorplan-bad`, `make pin-comparison-bad`). `make backend-checks-bad` is not part of `make signoff`. It ran on R14's base database beside the release run, and every one of its 11 broken inputs failed as expected. In R14 `make signoff` ran the broken copies of the pin comparison and the refit's utilization target (below).
+The project's own checks stand beside `signoff` for what it does not measure. Each runs in `make signoff` and fails it on a miss, and each has a target that shows it failing on a broken input (`make backend-checks-bad`, `make check-floorplan-bad`, `make pin-comparison-bad`). `make backend-checks-bad` is not part of `make signoff`. It ran on R14's and R14N's final databases after the release run's stages, and on each every one of its 11 broken inputs failed as expected. In R14 `make signoff` ran the broken copies of the pin comparison and the refit's utilization target (below).
 
 | Check | What it holds | Base, R14 |
 | --- | --- | --- |
