@@ -127,21 +127,26 @@ ci-bench:
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(LOGS)/ci_bench.log; exit $$status
 
 # Every cycle of the reset and stop sweeps, which the bench samples to keep within its time.
+DESIGN_FILE ?= design.json
+CASE_DIR    ?= tests/cases
 full-sweeps:
-	tests/full_sweeps.sh
+	WORK_DIR=$(B)/full_sweeps DESIGN_FILE=$(DESIGN_FILE) CASE_DIR=$(CASE_DIR) tests/full_sweeps.sh
 
-# The README's test command. The bench group shares no file with the flow and runs beside it,
-# on BENCH_THREADS cores while the flow has THREADS. The reports and checks on the placed
+# The README's test command. The bench groups of release 1.0 and of the patched design of
+# release 1.1 share no file with the flow and run beside it, on BENCH_THREADS cores each while
+# the flow has THREADS. The reports and checks on the placed
 # database then run side by side. Placement spends most of its time in a single-threaded
 # repair, which more threads would not shorten.
 ci:
 	@mkdir -p $(LOGS)
 	$(MAKE) --no-print-directory ci-model
-	$(MAKE) --no-print-directory --jobs=5 --keep-going --output-sync=target ci-bench ci-flow
+	$(MAKE) --no-print-directory --jobs=5 --keep-going --output-sync=target ci-bench ci-overrun-bench ci-flow
 
 clean:
 	rm -rf $(B)
 
 
 # LATER STAGES
+# Release 1.1's ECO comes first, since it sets the inputs of backend.mk's ECO stage.
+-include flow/overrun.mk
 -include flow/backend.mk

@@ -3,6 +3,8 @@ Kokopu-SRS interface
 
 The tile is seen from outside through two streams on core_clk (step input and probe output), an AXI4-Lite register and table port on cfg_clk with its interrupt, the fabric pass-through on fab_clk, and the test ports. This note gives every port, register, table and frame format, and the outcome wherever two requests can meet on one address or resource. The arithmetic and the order of operations that the probe values follow are in the specification, section Solver arithmetic.
 
+This note describes release 1.1. It adds the step deadline (section Step deadline) to release 1.0, and section Changes from release 1.0 lists what an integrator sees of it.
+
 Ports
 -----
 
@@ -148,7 +150,9 @@ Every step that is taken produces exactly one frame, in step order. Beat 0 is th
      - An update of this step had an ill-conditioned denominator
    * - 50
      - UPDATE_COUNT reached UPDATE_LIMIT during this step
-   * - 55:51
+   * - 51
+     - The step overran DEADLINE (section Step deadline)
+   * - 55:52
      - 0
    * - 63:56
      - Number of data beats that follow (0 to 48)
@@ -209,8 +213,8 @@ Registers
    * - 0x0000
      - ID
      - RO
-     - 0x53525301
-     - Identification and revision
+     - 0x53525302
+     - Identification and revision (revision 2 is release 1.1)
    * - 0x0004
      - CTRL
      - RW
@@ -220,12 +224,12 @@ Registers
      - STATUS
      - mixed
      - 0x1
-     - Bit 0 IDLE (RO), bit 1 NONCONV, bit 2 ILL_COND, bit 3 FRAMING, bit 4 UPDATE_LIMIT (bits 1 to 4 are sticky and cleared by writing 1), bit 5 PARITY (RO, the element table that the next step reads)
+     - Bit 0 IDLE (RO), bit 1 NONCONV, bit 2 ILL_COND, bit 3 FRAMING, bit 4 UPDATE_LIMIT (bits 1 to 4 are sticky and cleared by writing 1), bit 5 PARITY (RO, the element table that the next step reads), bit 6 OVERRUN (sticky and cleared by writing 1, like bits 1 to 4)
    * - 0x000C
      - IRQ_ENABLE
      - RW
      - 0
-     - Bits 4:1 enable the interrupt for STATUS bits 4:1
+     - Bits 4:1 and bit 6 enable the interrupt for STATUS bits 4:1 and 6
    * - 0x0010
      - ITER_CAP
      - RW
@@ -276,13 +280,18 @@ Registers
      - RO
      - 0
      - Region pattern of devices 63 to 32
+   * - 0x0038
+     - DEADLINE
+     - RW
+     - 0
+     - Bits 15:0, the step deadline in core_clk cycles. 0 turns the check off.
    * - 0x0040 + 4i
      - SOURCE_NODE[i]
      - RW
      - 0
      - Bits 5:0, the node of source i (i = 0 to 15). 0 and values above 32 drop the source.
 
-irq is 1 while any of STATUS bits 4:1 is 1 together with its IRQ_ENABLE bit. A STATUS bit is set by its event (the beat that ends a misframed packet, or the commit of the step that raised the flag) and reads 1 from at most four cfg_clk cycles after that event. A write of 1 in the same cycle as a new event leaves the bit set, and irq follows the STATUS bits by at most one cfg_clk cycle. UPDATE_LIMIT is set when UPDATE_COUNT, after an update, is equal to or above UPDATE_LIMIT.
+irq is 1 while any of STATUS bits 4:1 and 6 is 1 together with its IRQ_ENABLE bit. A STATUS bit is set by its event (the beat that ends a misframed packet, or the commit of the step that raised the flag) and reads 1 from at most four cfg_clk cycles after that event. A write of 1 in the same cycle as a new event leaves the bit set, and irq follows the STATUS bits by at most one cfg_clk cycle. UPDATE_LIMIT is set when UPDATE_COUNT, after an update, is equal to or above UPDATE_LIMIT.
 
 Tables
 ~~~~~~
@@ -375,8 +384,16 @@ Requests that meet
      - Added in packet order, each into the sum that includes the one before.
    * - probe_ready held at 0
      - Frames wait in order. The tile takes no packet that could not reserve a frame.
-   * - STATUS write of 1 in the cycle of a new event
+   * - STATUS write of 1 in the cycle of a new event, OVERRUN included
      - The bit stays set.
+   * - DEADLINE written while a step runs
+     - The step is judged against the value that DEADLINE holds at its commit (section Step deadline).
+   * - RUN cleared while a step runs, with DEADLINE set
+     - The step commits as usual and is judged against DEADLINE like any other.
+   * - A step longer than 131,071 cycles
+     - Its count stops at 131,071 and does not wrap, so it overruns any nonzero DEADLINE.
+   * - core_rst_n asserted while a step runs
+     - The step never commits and sets nothing. DEADLINE, OVERRUN and IRQ_ENABLE return to 0.
    * - UPDATE_COUNT write in the cycle of an update
      - The count is cleared and the update is not counted.
    * - Z write while UPDATE_COUNT would be incremented
@@ -386,3 +403,43 @@ Latency
 -------
 
 Step latency is counted in core_clk cycles from the rising edge that takes a packet's last beat to the rising edge at which the frame header is first offered with probe_valid = 1, with probe_ready held at 1 and the probe buffer empty. A step without a region change (I = 1, U = 0) takes at most 340 cycles. A step with U updates and I iterations takes at most 340 + 330 (U + I - 1) cycles.
+
+Step deadline
+-------------
+
+A hardware-in-the-loop step has to finish within the simulator's real-time step, so the tile counts the cycles of each step and flags a step that takes longer than DEADLINE.
+
+- The count starts at the core_clk rising edge that takes the last beat of a well-framed packet and goes up by one at every later rising edge, up to and including the edge at which the step commits. A dropped packet starts no count.
+- The count stops at 131,071 and never wraps.
+- A step whose count is above DEADLINE, with DEADLINE not 0, has overrun. Its commit sets STATUS.OVERRUN and bit 51 of its frame header. A step whose count equals DEADLINE has not overrun.
+- DEADLINE is compared as it stands in the cycle before the commit edge. A write whose response (BVALID = 1) comes at least two core_clk cycles before the frame header is offered therefore counts for the step, and a write taken after the header is offered counts from the next step. Between the two, either value may be compared.
+- With probe_ready held at 1 and the probe buffer empty, the header is first offered three core_clk cycles after the commit edge, so the count of a step is its step latency (section Latency) less 3. A quiet step of 340 cycles has a count of 337.
+- STATUS.OVERRUN reads 1 from at most four cfg_clk cycles after the commit, and irq follows it while IRQ_ENABLE bit 6 is 1 (section Registers).
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds the step deadline and changes nothing else at the ports. Ports, clocks, modes, timing budgets, the outline and the pins are those of release 1.0, and the quiet step stays within 340 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ID
+     - 0x53525301
+     - 0x53525302
+   * - DEADLINE (0x0038)
+     - not in the map (DECERR)
+     - RW, bits 15:0, reset 0
+   * - STATUS bit 6
+     - reads 0
+     - OVERRUN, sticky, cleared by writing 1
+   * - IRQ_ENABLE bit 6
+     - reads 0, writes ignored
+     - enables OVERRUN into irq
+   * - Frame header bit 51
+     - 0
+     - overrun of the step

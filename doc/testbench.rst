@@ -12,14 +12,14 @@ Every input other than the resets changes at a falling clock edge, or at a reset
 
 - Clocks. core_clk runs at ``+period_ns`` (1.111 ns, as phases of 555 and 556 ps). cfg_clk has twice that period and rises in the same time step as every other core_clk rising edge. fab_clk runs at 1.0 ns from its own phase.
 - Resets. Both resets are asserted from 0.2 ns and released after about eleven cfg_clk cycles. No output is judged before three cfg_clk edges of reset have passed, which lets a gate-level run start from random state.
-- Host thread. It reads the case file once, executes it from the top and is the only AXI4-Lite master. Every wait has a watchdog (2,000 cfg_clk cycles for an AXI4-Lite handshake, 30,000 core_clk cycles without progress for a packet, a frame, IDLE or step_in_ready). bready and rready are 1 in three cycles out of four, at random, so that response holding is exercised.
+- Host thread. It reads the case file once, executes it from the top and is the only AXI4-Lite master. Every wait has a watchdog (2,000 cfg_clk cycles for an AXI4-Lite handshake, 30,000 core_clk cycles without progress for a packet, a frame, IDLE or step_in_ready). A frame whose header gives a longer latency bound (340 + 330 (U + I - 1) cycles) gets that bound instead. bready and rready are 1 in three cycles out of four, at random, so that response holding is exercised.
 - Step input driver. It offers the queued beats back to back, with junk data and last while valid is 0. In the ``sources`` run it leaves random gaps of one to three cycles after half the beats.
 - Core monitor. One always block on core_clk compares every probe beat taken with the head of the expected queue, checks probe_last, starts and ends the latency measurements, and checks the admission rules for the first beat of a packet.
-- Host interface monitor. One always block on cfg_clk follows the AXI4-Lite transactions and checks irq against shadows of STATUS and IRQ_ENABLE.
+- Host interface monitor. One always block on cfg_clk follows the AXI4-Lite transactions and checks irq against shadows of STATUS and IRQ_ENABLE, bits 6 and 4:1.
 - Pass-through driver and checker. New random pt_in_data and pt_in_ctrl are driven at every fab_clk cycle, and pt_out is compared with the input of two edges before.
 - probe_ready is 1 in every run except ``backpressure``.
 
-Random numbers come from Verilator's seed, or from ``+seed`` where it is given. ``+stride`` sets how many values of a SAMPLE block go by for each one that runs (16 by default, see Sweeps below). ``+case`` names another case file and ``+limit_us`` changes the run watchdog (2,000 us of simulated time), for debugging and for the full sweeps.
+Random numbers come from Verilator's seed, or from ``+seed`` where it is given. ``+stride`` sets how many values of a SAMPLE block go by for each one that runs (16 by default, see Sweeps below). ``+case`` names another case file and ``+limit_us`` changes the run watchdog (2,000 us of simulated time), for debugging and for the full sweeps. The case folder is ``tests/cases/`` unless the macro ``CASE_DIR`` is defined at the build, which lets a copy of the project under ``build/`` be run from the project's root.
 
 Case files
 ----------
@@ -54,6 +54,8 @@ One command is written per line, with numbers in hexadecimal and ``#`` starting 
      - the same pulse started K core_clk cycles on while the host carries on, and a wait for its release. A transaction that the pulse cuts ends without a response and is not checked.
    * - ``A``
      - wait until step_in_ready is 1
+   * - ``WL offset``
+     - AXI4-Lite write of DEADLINE (wstrb f, OKAY) with the count of the last measured step plus offset, modulo 2^16, so ``WL ffff`` is one below the count. The bench fails if no step has been measured.
    * - ``SWEEP first last`` ... ``END``
      - repeat the block for every value from first to last
    * - ``SAMPLE first last`` ... ``END``
@@ -64,6 +66,8 @@ One command is written per line, with numbers in hexadecimal and ``#`` starting 
      - end of the case
 
 The generator loads a table in full the first time in a run, because the macros start in an unknown state. After that it writes only the words that differ from what the model holds, for example to reload Z after a core reset, and it treats a bank or element table that a cut step may have been writing as unknown again. An element model with p = n = 0 is loaded as its node word alone, since none of its other bits reach the source vector or a frame. The generator also waits eight core_clk cycles (``C 8``) before a STATUS read that follows an event, because the interface note (section Registers) lets the bit take up to four cfg_clk cycles to read 1.
+
+The model has no cycle counts, so it leaves header bit 51 at 0 and, once a step has run with DEADLINE not 0, takes STATUS bit 6 out of the mask of its STATUS reads. The bench judges both from its own measurements (section Step deadline below). After a ``WL`` the model does not know DEADLINE either, and the generator does not read it back.
 
 A core reset clears the expected queue, the latency measurements, any beat not yet taken and the bench's shadows of CTRL, STATUS and IRQ_ENABLE, because the interface note (section Clocks and resets) says that frames in the buffer are lost and every register returns to its reset value.
 
@@ -120,7 +124,7 @@ Runs
      - a three-phase inverter over 38 steps of sine-triangle PWM with a carrier of ten steps, so that a leg switches every few steps, with update passes and re-solves, one step at an iteration cap of 2, sources on several nodes and a block of six largest frames in the middle, then a stop with a diode on and the region fields read back. The inverter's eight nodes are placed at nodes 1, 10, 19, 28, 6, 15, 24 and 29, so that every lane and several row positions hold live data, and two diodes with v_f = -1 V from ground to the DC link turn off in the first step. Five further records from ground to ground stay on with a g_on and v_f whose product lands on the FP32 edges (a rounding carry, a carry to the smallest normal and to overflow, an overflow, a flush to zero).
      - probe_ready 1, figures, the activity for power
    * - tables
-     - every word of every table written three times with different data and read back after the third pass, register reset values and access types, byte strobes, DECERR, SLVERR with RUN set, WR on a register and a table word, then steps that leave bank 1 and then bank 2 committed, each followed by byte-strobe writes and reads of a Z word in every lane
+     - every word of every table written three times with different data and read back after the third pass, register reset values and access types, byte strobes, DEADLINE written and read back at 0x0038 (a decode error in release 1.0), DECERR, SLVERR with RUN set, WR on a register and a table word, then steps that leave bank 1 and then bank 2 committed, each followed by byte-strobe writes and reads of a Z word in every lane
      - plain
    * - sources
      - SOURCE_BEATS 8, all sources on one node, repeats within a beat and in consecutive beats, nodes 0 and above 32, then sources that drive a phase voltage near 2^96, sums that flush to zero and overflow, infinities and NaN, a companion with G = +inf, and updates with a zero and a NaN denominator. Before the large sources, nodes 20 to 25 get unit rows of Z, and devices 16 and 17 see a drop of 1 + 2 ulp less 1 while devices 18 and 19 see a drop exactly equal to v_f = 1 V
@@ -143,6 +147,9 @@ Runs
    * - reset_fab
      - traffic on every port with fab_rst_n alone, both resets, and core_rst_n alone, each followed by steps
      - pass-through checked across each reset
+   * - overrun
+     - a diode bank of 16 nodes (below). ID, DEADLINE reset value, read-back and byte strobes, IRQ_ENABLE bit 6 and a DECERR at 0x003C, then quiet steps with DEADLINE one below, equal to and one above the last count, with IRQ_ENABLE bit 6 clear and then set. RUN cleared in a step with DEADLINE one below and equal to the count. DEADLINE changed from 1 to 0xFFFF 309 to 326 cycles after the last beat, and a write of 1 to STATUS bit 6 311 to 330 cycles after it, one step for each cycle. Two steps of 204 passes against DEADLINE 0xFFFF and 0. A core reset in a step with OVERRUN set and enabled, read-backs of DEADLINE, IRQ_ENABLE and STATUS, and a step.
+     - counts printed, every case of section Step deadline reached
 
 Checks
 ------
@@ -175,11 +182,14 @@ These checks run in every run, on top of the responses and frames of the case fi
      - interface note, section Registers
    * - the latency bound on every measured step (below)
      - interface note, section Latency
+   * - header bit 51 of every frame against the count and the DEADLINE values written, and STATUS bit 6 to match (below)
+     - interface note, section Step deadline
 
-The bench keeps two shadows of STATUS bits 4:1, the bits that are surely set and the bits that may be set. It finds the events itself:
+The bench keeps two shadows of STATUS bits 6 and 4:1, the bits that are surely set and the bits that may be set. It finds the events itself:
 
 - FRAMING, at the beat that ends a misframed packet. The bench follows SOURCE_BEATS and the framing rules of the interface note, and for a packet whose last comes late it takes the beat that ends the discard.
 - NONCONV, ILL_COND and UPDATE_LIMIT, at the header that carries the flag (bits 48, 49 and 50), because the commit that raises the flag comes before its header. A header counts only if no write of 1 to STATUS was taken since the packet's last beat.
+- OVERRUN, at a header with bit 51 set, under the rules of section Step deadline.
 
 A bit becomes surely set eight core_clk cycles (four cfg_clk cycles) after its event, or when a STATUS read shows it. A write of 1 to the bit cancels it, and an event within 16 core_clk cycles of such a write is not judged, because the write may land after the event. A bit may be set while a step owes its header or within 16 core_clk cycles of the end of a packet. Writes of IRQ_ENABLE and of 1 to STATUS update the shadows when they are taken and when they are answered.
 
@@ -197,6 +207,28 @@ The workload run prints two figures:
 - ``FIGURE quiet_step_cycles``, the largest L over measured steps with U = 0 and I = 1 (Lq),
 - ``FIGURE pass_cycles``, the largest (L - Lq) / (U + I - 1), rounded up, over measured steps with updates.
 
+Step deadline
+-------------
+
+The bench notes the edge that takes the last beat of every well-framed packet, P or PX. At the header it takes the count as L - 3, limited to 131,071. The count is exact for a step whose latency is measured (above) and only an upper bound for any other.
+
+For DEADLINE the bench keeps every write since the last core reset, with the edge that took it, its first edge with bvalid, and the value that it left after wstrb. A write taken by the edge of the last beat surely counts for the step, and so does one whose bvalid came two or more cycles before the header of a measured step. A write taken after the header does not count. The values of the writes in between, and the value before them, may each have been compared. Against these values:
+
+- a value gives an overrun when it is not 0 and the count is above it,
+- bit 51 must be 1 if every value that may have been compared gives an overrun, and 0 if none does,
+- with an upper bound alone, bit 51 may be 0, and must be 0 if no value gives an overrun.
+
+Bit 51 as seen is the OVERRUN event. With an exact count, the commit is the third edge before the header. OVERRUN must read 1 from five cycles after the header (four cfg_clk cycles after the commit), unless a write of 1 to bit 6 was taken after the commit, because a write taken by the commit edge leaves the bit set. It may be set while a step owes its header with DEADLINE not 0 at some time since its last beat, and up to those five cycles. Otherwise it must read 0, and a write of 1 clears it surely only if taken after that point. The shadows of runs that never write DEADLINE keep bit 6 at 0, so every STATUS read there must show it clear.
+
+From the first DEADLINE write of a run on, each header prints its step number, count, the DEADLINE values and bit 51. The boundary steps of the overrun run set DEADLINE from the count of the step before (``WL``), and so depend on one step's count repeating in the next. The run therefore counts the cases that it reaches and fails unless each was reached at least once, with an exact count and one value compared:
+
+- DEADLINE one below, equal to and one above the count,
+- DEADLINE 0xFFFF and DEADLINE 0, each with a count above 65,535,
+- a DEADLINE write taken during the step that decided bit 51, and one taken within 16 cycles after the header that would have changed it,
+- a write of 1 to STATUS bit 6 in the eight cycles up to the commit, with the bit kept, and one within 16 cycles after the bit could last land, which cleared it.
+
+The long steps use a diode bank of 16 nodes (``circuits.diode_bank``). Each node has a Norton source of 1 S and a diode to ground with g_on 2 S, g_off 0.5 S and v_f = -1 V. A source of -1.25 A turns every diode on and off again in each iteration, and -2 A holds them all off for the quiet steps. At an iteration cap of 13 a step makes 192 updates and 13 solves, 204 passes. On the RTL a quiet step measures a count of 321 and each pass adds 321 cycles, so 204 is the fewest passes whose count is above 65,535. Each long step takes 65,808 cycles (count 65,805, or 269 once wrapped at 16 bits), about 11 s of gate-level simulation. It shows that the count does not wrap at 16 bits and that DEADLINE 0 stays off above 65,535. It cannot show that the count stops at 131,071 rather than wrapping at 17 bits, which needs a count of 131,072 or more (408 passes, about 131,300 cycles) and twice the simulation time.
+
 Results
 -------
 
@@ -205,6 +237,80 @@ The whole sign-off run R08 (see ``runs/``) ran every bench run on the RTL of com
 ``tests/full_sweeps.sh`` passed on the RTL with the reset of ``probe_last`` (R09), which takes every cycle of the reset_core and run_stop ranges. With one expected beat changed in a copy of ``run_stop.txt`` in the build folder, it printed ``full_sweeps: FAIL run_stop`` and exited with 1.
 
 Most of the simulation time is spent in the design's multiply-add units, which are evaluated at every clock edge. The cases keep it short: the first load of each run writes every word once and later reloads write only the words that differ, the tables run reads every word back after the third pass only, the workload runs 38 steps, and the sweeps are sampled.
+
+Release 1.1
+~~~~~~~~~~~
+
+We ran the ten runs on the release 1.1 RTL with Verilator 5.046, each as its own process. All passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Simulated time
+     - Wall clock
+   * - workload
+     - 108 us
+     - 0.77 s
+   * - tables
+     - 218 us
+     - 1.53 s
+   * - sources
+     - 103 us
+     - 0.74 s
+   * - framing
+     - 65 us
+     - 0.45 s
+   * - backpressure
+     - 68 us
+     - 0.49 s
+   * - cap
+     - 65 us
+     - 0.45 s
+   * - run_stop
+     - 302 us
+     - 2.14 s
+   * - reset_core
+     - 127 us
+     - 0.95 s
+   * - reset_fab
+     - 88 us
+     - 0.65 s
+   * - overrun
+     - 235 us
+     - 1.73 s
+
+The release 1.0 cases changed only where release 1.1 changed the map: the ID, IRQ_ENABLE bit 6 in its read-backs, and DEADLINE at 0x0038 in tables, where release 1.0 expected a decode error. The overrun run judged 46 steps against a nonzero DEADLINE, of which 38 overran. Its quiet steps measured a count of 321 and its long steps 65,805. In the sweep of DEADLINE writes, a write taken 317 cycles after the last beat counted for the step and one taken 319 cycles after it did not, with bvalid six cycles after the take. Both lie in the window that the interface note leaves open.
+
+The sign-off command, run for design, bench, coverage and mutants on the same sources, passed all four, with 11.0 s of RTL simulation over the ten runs. Coverage reached 99.26% of lines (2,004 of 2,019) and 98.27% of branches (908 of 924), with no uncovered point in the deadline logic. The mutant check with the default draw caught 29 of 30 mutants and 16 of 20 control mutants, and left the five survivors listed below. None of the 50 mutants fell in the deadline logic. We also looked at two further draws (``--seed 1`` and ``--seed 2``). They caught 25 and 22 of 30 mutants, below the bar of 85%, and 16 of 20 control mutants each, and their survivors lie in release 1.0 logic but one. Of the three deadline mutants of the second draw, the overrun run caught the irq enable of OVERRUN stuck at 0 and the reset value of IRQ_ENABLE bit 6 stuck at 1. The step count without its reset survived. That mutant changes nothing that can be seen, because the last beat of every well-framed packet loads the count with 1 before any commit compares it.
+
+We broke a copy of the RTL in the build folder in nine ways and ran the overrun run on each. The run passed on the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Overrun run
+   * - overrun when the count equals DEADLINE
+     - fails at the step with DEADLINE equal to the count (321), header bit 51 is 1
+   * - OVERRUN not sticky
+     - fails at the first STATUS read after an overrun, bit 6 missing
+   * - header bit 51 stuck at 0
+     - fails at the first step with DEADLINE one below the count
+   * - count wraps at 16 bits
+     - fails at the long step against 0xFFFF (count 65,805), header bit 51 is 0
+   * - count wraps at 17 bits instead of stopping
+     - passes, as expected, since no step reaches a count of 131,072
+   * - a write of 1 to STATUS bit 6 wins over the event
+     - fails in the sweep of STATUS writes, irq 0 after a write taken before the commit
+   * - DEADLINE kept through a core reset
+     - fails at the read of DEADLINE after the reset
+   * - irq from OVERRUN without IRQ_ENABLE bit 6
+     - fails at the first overrun, with IRQ_ENABLE 0
+   * - DEADLINE 0 compared like any other value
+     - fails at the first step, header bit 51 is 1
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -252,3 +358,6 @@ Not checked
 - The interface note (section Run control) says that step_in_ready is 0 from the cycle after the write that clears RUN, with nothing in flight. The bench counts from the write's response. Counting from the cycle in which the write is taken would be stricter, and the note does not say which is meant.
 - The bench checks the probe buffer only from below, from the frames it knows are owed. It does not check that step_in_ready rises again once room, RUN and the previous step allow, except through the watchdogs.
 - Scan shift, the four-state start and the gate-level netlists are covered by their own scripts and by the sign-off command, not by this bench.
+- The step count is shown not to wrap at 16 bits, but not shown to stop at 131,071 rather than wrap at 17 bits (section Step deadline).
+- A write of 1 to STATUS bit 6 taken in the eight cycles after the commit may leave OVERRUN set or clear, because the interface note does not say in which of those cycles the commit's event reaches STATUS. Only writes taken by the commit edge, and writes taken after the bit could last land, are judged.
+- A DEADLINE write answered less than two cycles before the header, and taken by the header, may count for the step or not, as the interface note allows.

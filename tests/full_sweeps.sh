@@ -3,6 +3,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${WORK_DIR:-$root/build/verif/full_sweeps}
 cases=${CASE_DIR:-tests/cases}
+design_file=${DESIGN_FILE:-design.json}
 threads=${THREADS:-4}
 mkdir -p "$work"
 cd "$root"
@@ -28,22 +29,25 @@ endmodule
 EOF
 
 # BENCH
-# Built as the sign-off command builds it, from the files that design.json names.
+# Built as the sign-off command builds it, from the files that the design file names.
 read -r top timescale period < <(python3 -c '
 import json
-design = json.load(open("design.json"))
-print(design["bench"]["top"], design["bench"].get("timescale", "1ns/1ps"), design["clocks"][0]["period_ns"])')
+import sys
+design = json.load(open(sys.argv[1]))
+print(design["bench"]["top"], design["bench"].get("timescale", "1ns/1ps"), design["clocks"][0]["period_ns"])' "$design_file")
 mapfile -t sources < <(python3 -c '
 import json
-design = json.load(open("design.json"))
-print("\n".join(design["files"] + design["bench"]["files"]))')
+import sys
+design = json.load(open(sys.argv[1]))
+print("\n".join(design["files"] + design["bench"]["files"]))' "$design_file")
 mapfile -t includes < <(python3 -c '
 import json
 import os
-design = json.load(open("design.json"))
+import sys
+design = json.load(open(sys.argv[1]))
 files = design["files"] + design["bench"]["files"]
 folders = design["inc"] + design["bench"]["inc"] + sorted({os.path.dirname(f) or "." for f in files})
-print("\n".join("-I" + folder for folder in folders))')
+print("\n".join("-I" + folder for folder in folders))' "$design_file")
 verilator --binary --timing -j "$threads" --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
   --top-module "$top" --Mdir "$work/obj" -o bench "${includes[@]}" \
   "$work/kit_cells.sv" tb/models/*.sv "${sources[@]}" > "$work/build.log" 2>&1 \
