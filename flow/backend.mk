@@ -8,7 +8,7 @@
 
 CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP)
 ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP)
-ECO_INPUTS    = $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP)
+ECO_INPUTS   ?= $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP)
 BALANCE_INPUTS = $(B)/5_eco.odb flow/balance.tcl constraints/func.sdc $(SETUP)
 FINAL_INPUTS  = $(B)/5_balance.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
 VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
@@ -78,10 +78,12 @@ final-clock-reports: views
 	  grep -E "^$$corner " $(LOGS)/6_clocks_$$corner.log; \
 	done
 
-# The ECO stage: repairs on the routed database with extracted parasitics, routed incrementally
+# The ECO stage: repairs on the routed database with extracted parasitics, routed incrementally.
+# A functional ECO on a released database gives its own inputs and command (overrun.mk).
+ECO_STAGE ?= $(OPENROAD) flow/eco.tcl
 eco: $(B)/5_eco.odb
 $(B)/5_eco.odb: $(B)/5_eco.key
-	$(HEAVY) $(call TIME,5_eco) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
+	$(HEAVY) $(call TIME,5_eco) $(ECO_STAGE) > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
 	@grep -E '^eco:|^worst slack|^tns' $(LOGS)/5_eco.log
 
 # Swaps on the routed database that balance core_clk against cfg_clk, with no new wires
@@ -225,7 +227,8 @@ backend-checks-bad:
 # One revision: every stage to GDS and the views, then the sign-off command, the five worst setup
 # and hold paths of its reports by unit, and the project's own checks. Every check runs, and any
 # failure fails the target.
-signoff-design: final views final-clock-reports congestion-map
+SIGNOFF_STAGES ?= final views final-clock-reports congestion-map
+signoff-design: $(SIGNOFF_STAGES)
 	@status=0; \
 	$(HEAVY) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(LOGS)/signoff.log; \
@@ -234,15 +237,15 @@ signoff-design: final views final-clock-reports congestion-map
 	exit $$status
 
 # BOTH REVISIONS
-# From a clean checkout, make signoff builds both revisions side by side, each in its own build
+# From a clean checkout, make signoff-1.0 builds both revisions of release 1.0 side by side, each in its own build
 # folder and make, with the heavy steps taking the lock in turn. The refit's sign-off run holds
 # it to the base's final database ([frozen] in its configuration), so it starts once the base's
 # stages are done. The pin comparison and the refit's utilization target on the base close it.
 BASE_MAKE  = $(MAKE) --no-print-directory DESIGN=kokopu_srs BUILD_DIR=$(BASE_BUILD) REVISION=base
 NORTH_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_north BUILD_DIR=$(NORTH_BUILD) REVISION=north
-.PHONY: signoff signoff-base signoff-north signoff-design revisions-compared
+.PHONY: signoff-1.0 signoff-base signoff-north signoff-design revisions-compared
 
-signoff:
+signoff-1.0:
 	@rm -f $(BASE_BUILD).stages $(BASE_BUILD).placed
 	@status=0; \
 	$(MAKE) --no-print-directory --jobs=2 --output-sync=line signoff-base signoff-north || status=1; \
