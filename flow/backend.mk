@@ -2,7 +2,7 @@
 # Included by the Makefile after its own stages, whose key scheme it follows. THREADS is
 # pinned there and reaches every stage through the environment.
 .PHONY: cts route final views eco balance clock-reports final-clock-reports congestion-map \
-        check-slvt check-utilization scan-shift four-state sram-hold clock-pair backend-checks \
+        check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair backend-checks \
         check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad \
         backend-checks-bad
 
@@ -122,9 +122,14 @@ four-state: $(B)/1_synth.v
 	WORK_DIR=$(B)/four_state_rtl tests/four_state.sh rtl $(RTL_FILES)
 	WORK_DIR=$(B)/four_state_netlist tests/four_state.sh netlist $(B)/1_synth.v
 
+# The same on the final netlist, for an ECO, whose netlist no synthesis wrote
+four-state-final: $(B)/6_final.odb
+	WORK_DIR=$(B)/four_state_final tests/four_state.sh netlist $(B)/6_final.v
+
+BACKEND_CHECKS ?= check-slvt check-utilization scan-shift four-state sram-hold clock-pair full-sweeps
 backend-checks:
 	@status=0; \
-	for check in check-slvt check-utilization scan-shift four-state sram-hold clock-pair full-sweeps; do \
+	for check in $(BACKEND_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

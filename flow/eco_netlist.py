@@ -67,12 +67,12 @@ def bus_of(name):
 
 
 def leaf_table(names):
-    buses = collections.defaultdict(dict)
-    for name in names:
+    buses = collections.defaultdict(lambda: collections.defaultdict(list))
+    for name in sorted(names):
         bus, index, inverted = bus_of(name)
-        buses[bus][index] = (name, inverted)
+        buses[bus][index].append((name, inverted))
     table = {}
-    for bus, bits in buses.items():
+    for bus, bits in sorted(buses.items()):
         seed = int.from_bytes(hashlib.sha256(bus.encode()).digest()[:8], "little")
         generator = random.Random(seed)
         top = max(bits) + 1
@@ -88,8 +88,9 @@ def leaf_table(names):
                 chunks = {index: random_bits(generator, probability) for index in bits}
             for index in bits:
                 values[index] |= chunks[index] << (block * BLOCK_BITS)
-        for index, (name, inverted) in bits.items():
-            table[name] = ~values[index] & MASK if inverted else values[index]
+        for index, entries in bits.items():
+            for name, inverted in entries:
+                table[name] = ~values[index] & MASK if inverted else values[index]
     return table
 
 

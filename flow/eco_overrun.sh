@@ -12,18 +12,24 @@ python3 flow/eco_netlist.py "$start/1_synth.v" "$build/1_synth.v" "$build/eco_ch
   --liberty "$build/lib/*_SS_*.lib"
 START_DB=$start/6_final.odb ECO_CHANGES=$build/eco_changes.tcl $openroad flow/eco_overrun.tcl
 
-# Rounds of routing in the scratch session. A round that ends with violations releases the
-# held nets that they name (exit status 2), and the next round routes those as well.
+# Rounds of routing in the scratch session and checks of the spliced database. A round whose
+# routing or check ends with violations releases the held nets that they name (exit status
+# 2), and the next round routes those as well. The first round's routing only finds them, so
+# it stops after eight iterations.
 rm -f "$build/eco_released_nets.txt"
-for round in 1 2 3; do
-  iterations=8
-  [ $round = 3 ] && iterations=64
+for round in 1 2 3 4 5; do
+  iterations=64
+  [ $round = 1 ] && iterations=8
   status=0
   ROUTE_ITERATIONS=$iterations $openroad flow/eco_route.tcl || status=$?
-  [ $status = 0 ] && break
-  if [ $status != 2 ] || [ $round = 3 ]; then
-    echo "eco_overrun: routing round $round failed"
+  if [ $status = 0 ]; then
+    $openroad flow/eco_splice.tcl || status=$?
+    [ $status = 0 ] && exit 0
+  fi
+  if [ $status != 2 ]; then
+    echo "eco_overrun: round $round failed"
     exit 1
   fi
 done
-$openroad flow/eco_splice.tcl
+echo "eco_overrun: violations left after 5 rounds"
+exit 1

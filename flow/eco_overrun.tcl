@@ -179,10 +179,32 @@ while {[llength $pending]} {
 }
 puts "eco: [llength $new_registers] registers and [llength $new_cells] cells added, [llength $removed] cells removed"
 
+# SPLIT LOADS
+# An old net that now feeds three or more new cells gives them a buffer of their own, so that
+# the 1.0 net gains one load and the new loads sit on a new net that the repair may size. One
+# decode net went from 2 to 72 pins in R15 and left 173 pins over the slew limit. Clock, scan
+# enable and scan data pins stay on their nets.
+set split_buffers {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![dict exists $pins_before [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $cells_before [[$iterm getInst] getName]]} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    lappend loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+  }
+  if {[llength $loads] < 3} continue
+  set name eco_split_[expr {[llength $split_buffers] + 1}]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name $name -net_name ${name}_net]
+  lappend split_buffers [$block findInst [get_full_name $buffer]]
+}
+puts "eco: [llength $split_buffers] old nets give their new loads a buffer"
+
 # FIRST LOCATIONS
 # Each new cell starts at the mean of the placed pins on its nets. Clock and other nets with
 # many pins are left out, and three passes carry the locations through chains of new cells.
-set eco_insts [concat $new_registers $new_cells [lmap {master net} $tie_nets {[lindex [$net getITerms] 0] getInst}]]
+set eco_insts [concat $new_registers $new_cells $split_buffers [lmap {master net} $tie_nets {[lindex [$net getITerms] 0] getInst}]]
 set placed {}
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $eco_insts {
@@ -369,8 +391,9 @@ legalize_new $cells_before
 
 # REPAIR
 # Only new cells and new nets may be repaired. Every 1.0 net and every 1.0 buffer is held, and
-# every cell but the buffers and delay cells is barred, so that no 1.0 cell changes size or
-# moves. The new cells keep synthesis' sizes and are buffered where needed.
+# every cell but the buffers and delay cells is barred, so that no 1.0 cell changes size. The
+# new cells keep synthesis' sizes and are buffered where needed. The stage stops if a 1.0 cell
+# changed all the same.
 proc hold_old {cells_before pins_before flag} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $cells_before [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -381,6 +404,11 @@ proc hold_old {cells_before pins_before flag} {
     if {![$net isSpecial] && [dict exists $pins_before [$net getName]]} { $net setDoNotTouch $flag }
   }
 }
+
+set masters_before {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+}
 hold_old $cells_before $pins_before 1
 set buffers [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx3_ASAP7_75t_L */BUFx4_ASAP7_75t_L */BUFx6f_ASAP7_75t_L */BUFx8_ASAP7_75t_L */BUFx12f_ASAP7_75t_L}]
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
@@ -390,6 +418,7 @@ estimate_parasitics -placement
 puts "eco: before repair, on estimated wires"
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 set skips {-skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap}
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 8 {*}$skips
@@ -398,10 +427,17 @@ repair_timing -hold -hold_margin 8 {*}$skips
 unset_dont_use [get_lib_cells *]
 set_dont_use [concat $dont_use *_ASAP7_75t_R]
 hold_old $cells_before $pins_before 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    error "eco: the repair changed 1.0 cell $name from [dict get $masters_before $name] to [[$inst getMaster] getName]"
+  }
+}
 legalize_new $cells_before
 puts "eco: after repair, on estimated wires"
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # FILL
 # The fill and decap cells that a new cell overlaps stay out. Each gap that they leave beside
@@ -483,6 +519,11 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
+set file [open $build_dir/eco_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && ![[$inst getMaster] isFiller]} { puts $file [$inst getName] }
+}
+close $file
 set file [open $build_dir/eco_changed_nets.txt w]
 puts $file [join $changed \n]
 close $file

@@ -111,6 +111,34 @@ foreach name $changed {
 puts "eco_splice: routes of $copied nets copied"
 odb::dbDatabase_destroy $routes_db
 
-# CHECKS
+# CHECK
+# The router does not judge its new wires against held special wiring by every rule: R15's
+# routes passed in the scratch session, and the routing check found corner spacing and
+# end-of-line keep-out violations against 1.0 wires. So the spliced database, where every net
+# is an ordinary one again, is checked with the router's own checker. The held nets that a
+# violation names are released (exit status 2), and the next round routes them as well.
 check_placement
+set drc_report $report_dir/eco_splice_drc.rpt
+drt::check_drc -output_file $drc_report
+set routed {}
+foreach name $changed { dict set routed $name 1 }
+set released {}
+set violations 0
+set file [open $drc_report]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type:*" [string trim $line]]} { incr violations }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $routed $name]} { dict set released $name 1 }
+  }
+}
+close $file
+puts "eco_splice: $violations violations in the spliced database, [dict size $released] held nets named"
+if {$violations} {
+  if {![dict size $released]} { error "eco_splice: violations between routed nets alone, see $drc_report" }
+  set file [open $build_dir/eco_released_nets.txt a]
+  foreach name [dict keys $released] { puts $file $name }
+  close $file
+  exit 2
+}
 write_db $build_dir/5_eco.odb

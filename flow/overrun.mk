@@ -13,7 +13,8 @@ ECO_INPUTS = $(START_BUILD)/6_final.odb $(START_BUILD)/1_synth.v $(START_BUILD)/
   flow/eco_netlist.py flow/eco_overrun.sh flow/eco_overrun.tcl flow/eco_route.tcl flow/eco_splice.tcl \
   $(OVERRUN_LIST) constraints/func.sdc $(SETUP)
 ECO_STAGE = env START_BUILD=$(START_BUILD) SCAN_LIST=$(OVERRUN_LIST) bash flow/eco_overrun.sh
-SIGNOFF_STAGES = final views final-clock-reports
+SIGNOFF_STAGES = final views final-clock-reports eco-reports
+BACKEND_CHECKS = check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair full-sweeps
 endif
 
 BASE_OVERRUN  ?= build/kokopu_srs_overrun
@@ -25,8 +26,26 @@ NORTH_OVERRUN_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_north_overru
   START_BUILD=$(NORTH_BUILD) RTL_FILES="$(OVERRUN_FILES)" SIGNOFF_CONFIG=signoff/kokopu_srs_north_overrun.toml \
   DESIGN_FILE=$(OVERRUN)/design.json CASE_DIR=$(OVERRUN)/src/tests/cases
 
-.PHONY: overrun-source overrun-base overrun-north overrun-compared release-base release-north ci-overrun-bench \
-        release-checksums
+.PHONY: overrun-source overrun-base overrun-north overrun-compared ci-overrun-bench release-checksums \
+        scan-insertion-bad eco-reports
+
+# ECO REPORTS
+# The layout with the ECO's cells marked, and the slack of the registers whose paths it touched,
+# on the 1.0 database (before) and on the ECO's (after), each with its views' parasitics.
+eco-reports: views
+	START_DB=$(START_BUILD)/6_final.odb $(OPENROAD) flow/image_eco.tcl > $(LOGS)/image_eco.log 2>&1 \
+	  || { tail -5 $(LOGS)/image_eco.log; exit 1; }
+	@rm -f $(B)/reports/eco_paths.txt
+	@for corner in SS FF; do \
+	  for side in before after; do \
+	    build=$$([ $$side = before ] && echo $(START_BUILD) || echo $(B)); \
+	    CORNER=$$corner DATABASE=$$build/6_final.odb SPEF=$$build/views/kokopu_srs_$$corner.spef \
+	      ECO_CHANGES=$(B)/eco_changes.tcl CHANGED_NETS=$(B)/eco_changed_nets.txt \
+	      $(OPENROAD) flow/report_eco_paths.tcl > $(LOGS)/eco_paths_$${side}_$$corner.log 2>&1 || exit 1; \
+	    grep '^eco_paths:' $(LOGS)/eco_paths_$${side}_$$corner.log | sed "s/^eco_paths: /$$side /" >> $(B)/reports/eco_paths.txt; \
+	  done; \
+	done
+	@cat $(B)/reports/eco_paths.txt
 
 # PATCHED SOURCES
 overrun-source:
@@ -50,7 +69,7 @@ overrun-base:
 	@status=0; \
 	$(BASE_MAKE) $(BASE_BUILD)/3_place.odb || status=1; \
 	echo $$status > $(BASE_BUILD).placed; \
-	[ $$status = 0 ] && $(BASE_MAKE) final || status=1; \
+	[ $$status = 0 ] && $(BASE_MAKE) final views || status=1; \
 	echo $$status > $(BASE_BUILD).stages; \
 	if [ $$status = 0 ]; then \
 	  if grep " $(BASE_BUILD)/6_final.odb$$" $(RELEASE_SUMS) | sha256sum --check --strict; then \
@@ -68,7 +87,7 @@ overrun-north:
 	@until [ -f $(BASE_BUILD).placed ]; do sleep 30; done; \
 	[ "$$(cat $(BASE_BUILD).placed)" = 0 ] || { echo "overrun-north: the base's placement failed"; exit 1; }
 	@status=0; \
-	$(NORTH_MAKE) final || status=1; \
+	$(NORTH_MAKE) final views || status=1; \
 	if [ $$status = 0 ]; then \
 	  if grep " $(NORTH_BUILD)/6_final.odb$$" $(RELEASE_SUMS) | sha256sum --check --strict; then \
 	    echo "overrun-north: the 1.0 final database is release 1.0's"; \
@@ -83,18 +102,44 @@ overrun-north:
 
 # BOTH REVISIONS
 # The refit's ECO keeps the base ECO's ports, logic and pin order (a frozen-only run of a third
-# configuration), the two ECO databases' pins are compared, and the base ECO must miss the
-# refit's utilization target.
+# configuration), the two ECO databases' pins are compared and must give release 1.0's table,
+# the base ECO must miss the refit's utilization target, and a refit stitched by its own
+# locations must fail the logic check.
 overrun-compared:
 	@status=0; \
 	$(HEAVY) $(SIGNOFF) run signoff/kokopu_srs_north_overrun_logic.toml --only frozen \
 	  > $(NORTH_OVERRUN)/logs/frozen_logic.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(NORTH_OVERRUN)/logs/frozen_logic.log || status=1; \
 	grep -q '^SIGNOFF PARTIAL' $(NORTH_OVERRUN)/logs/frozen_logic.log || status=1; \
-	for check in pin-comparison pin-comparison-bad check-utilization-revision-bad; do \
+	BASE_DB=$(BASE_OVERRUN)/6_final.odb REFIT_DB=$(NORTH_OVERRUN)/6_final.odb PIN_TABLE=$(NORTH_OVERRUN)/pin_comparison.rst \
+	  $(OPENROAD) flow/compare_pins.tcl 2>&1 | grep -E '^(FAIL|pins:)'; [ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	if cmp -s $(NORTH_OVERRUN)/pin_comparison.rst doc/pin_comparison.rst; then \
+	  echo "pins: release 1.1's table equals doc/pin_comparison.rst"; \
+	else \
+	  echo "pins: FAIL release 1.1's table differs from doc/pin_comparison.rst"; status=1; \
+	fi; \
+	for check in pin-comparison-bad check-utilization-revision-bad; do \
 	  $(MAKE) --no-print-directory BASE_BUILD=$(BASE_OVERRUN) NORTH_BUILD=$(NORTH_OVERRUN) $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory scan-insertion-bad || status=1; \
 	exit $$status
+
+# The refit's ECO edits with insertion points chosen by its own placement, which must fail the
+# logic check against the base's ECO database. The database is only edited, not routed.
+SCAN_BAD := $(NORTH_OVERRUN)/bad_scan
+scan-insertion-bad:
+	@mkdir -p $(SCAN_BAD)
+	BUILD_DIR=$(SCAN_BAD) START_DB=$(NORTH_BUILD)/6_final.odb ECO_CHANGES=$(NORTH_OVERRUN)/eco_changes.tcl \
+	  SCAN_LIST=$(SCAN_BAD)/no_list.txt $(OPENROAD) flow/eco_overrun.tcl > $(SCAN_BAD)/edit.log 2>&1 \
+	  || { tail -5 $(SCAN_BAD)/edit.log; exit 1; }
+	@if cmp -s <(grep -v '^#' $(SCAN_BAD)/scan_insertion.txt) <(grep -v '^#' $(OVERRUN_LIST)); then \
+	  echo "scan-insertion-bad: the refit chose the base's insertion points"; exit 1; fi
+	-$(SIGNOFF) run signoff/kokopu_srs_north_overrun_logic.toml --only frozen -D odb=$(SCAN_BAD)/5_eco_edit.odb \
+	  --out build/signoff/scan_insertion_bad > $(SCAN_BAD)/frozen.log 2>&1
+	@grep -E '^(PASS|FAIL|ERROR)|^ +fail' $(SCAN_BAD)/frozen.log | head -5
+	@grep -q '^FAIL +frozen' $(SCAN_BAD)/frozen.log \
+	  && echo "scan-insertion-bad: failed as expected" \
+	  || { echo "scan-insertion-bad: the logic check passed a refit stitched by its own locations"; exit 1; }
 
 signoff:
 	@rm -f $(BASE_BUILD).stages $(BASE_BUILD).placed

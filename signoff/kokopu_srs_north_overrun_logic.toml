@@ -2,9 +2,12 @@ include = ["signoff/kokopu_srs.limits.toml", "signoff/kokopu_srs_north.limits.to
 design = "build/overrun/design.json"
 patience = 4
 
+[vars]
+odb = "build/kokopu_srs_north_overrun/6_final.odb"
+
 [files]
 synth = "build/kokopu_srs_north_overrun/1_synth.v"
-odb = "build/kokopu_srs_north_overrun/6_final.odb"
+odb = "$odb"
 gds = "build/kokopu_srs_north_overrun/6_final.gds"
 
 # RELEASE 1.1, REFIT AGAINST BASE
