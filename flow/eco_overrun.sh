@@ -17,7 +17,7 @@ START_DB=$start/6_final.odb ECO_CHANGES=$build/eco_changes.tcl $openroad flow/ec
 # 2), and the next round routes those as well. The first round's routing only finds them, so
 # it stops after eight iterations.
 rm -f "$build/eco_released_nets.txt"
-for round in 1 2 3 4 5; do
+for round in 1 2 3 4 5 6 7 8; do
   iterations=64
   [ $round = 1 ] && iterations=8
   status=0
@@ -31,5 +31,5 @@ for round in 1 2 3 4 5; do
     exit 1
   fi
 done
-echo "eco_overrun: violations left after 5 rounds"
+echo "eco_overrun: violations left after 8 rounds"
 exit 1

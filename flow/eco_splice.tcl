@@ -120,20 +120,35 @@ odb::dbDatabase_destroy $routes_db
 check_placement
 set drc_report $report_dir/eco_splice_drc.rpt
 drt::check_drc -output_file $drc_report
+# The checker also reports markers between 1.0 wires alone, away from the change, which the
+# start database has too and sign-off's routing check passed there. Only a marker that names a
+# routed net or a new cell counts.
 set routed {}
 foreach name $changed { dict set routed $name 1 }
+set file [open $build_dir/eco_new_cells.txt]
+foreach name [split [string trim [read $file]] \n] { dict set routed "inst:$name" 1 }
+close $file
 set released {}
 set violations 0
 set file [open $drc_report]
 foreach line [split [read $file] \n] {
-  if {[string match "violation type:*" [string trim $line]]} { incr violations }
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+  if {![string match "srcs:*" [string trim $line]]} continue
+  set sources [lrange [string trim $line] 1 end]
+  set touched 0
+  foreach source $sources {
+    if {[dict exists $routed [string range $source 4 end]] || [dict exists $routed $source]} { set touched 1 }
+  }
+  if {!$touched} continue
+  incr violations
+  foreach source $sources {
+    if {![string match net:* $source]} continue
+    set name [string range $source 4 end]
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $routed $name]} { dict set released $name 1 }
   }
 }
 close $file
-puts "eco_splice: $violations violations in the spliced database, [dict size $released] held nets named"
+puts "eco_splice: $violations violations at routed nets or new cells in the spliced database, [dict size $released] held nets named"
 if {$violations} {
   if {![dict size $released]} { error "eco_splice: violations between routed nets alone, see $drc_report" }
   set file [open $build_dir/eco_released_nets.txt a]

@@ -87,6 +87,23 @@ except = [
 ]
 reason = "the overrun ECO of release 1.1 adds cells and changes connections on the 1.0 final database, and moves no 1.0 cell; the cells listed under except are the old cones of the changed register inputs, swept once nothing used them"
 
+# GOALS
+# The change comes to 507 cells at synthesis, 41 registers and 466 gates (specification,
+# section Release 1.1). An ECO of that change adds at most twice as many cells, the repair's
+# buffers included, removes at most as many, and routes at most four times as many nets again,
+# since each new cell joins about two nets and routing releases some of their neighbours.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1014
+
+[[goal]]
+figure = "cells_removed"
+max = 507
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2028
