@@ -1,7 +1,7 @@
 Design review
 =============
 
-The faults below were found in the plan before design work, by working concrete cases through the plan and the requirements; only faults that a case could show are kept. A second reading of the plan and the requirements later added five cases (rows 13 to 17). Every fix below is in the specification or the interface note, and each row names the test or run that covers it. A test that is not yet in place is marked as open.
+The faults below were found in the plan before design work, by working concrete cases through the plan and the requirements; only faults that a case could show are kept. A second reading of the plan and the requirements later added five cases (rows 13 to 17), and the plan of release 1.1's overrun ECO was reviewed in the same way against the signed-off release 1.0 (rows 21 to 25). Every fix below is in the specification or the interface note, and each row names the test or run that covers it. A test that is not yet in place is marked as open.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,28 @@ The faults below were found in the plan before design work, by working concrete 
      - medium
      - The mean arrivals at the registers of the two clocks must differ by at most 10 ps at every corner on the routed database. The ECO stage balances the pair again on extracted parasitics with pads on the cfg_clk pad chain.
      - make clock-pair on the final database at SS, TT and FF, in make signoff; make clock-pair-bad shows it failing with 50 ps of source latency on cfg_clk. R09 fails it at every corner (+24.8, +23.6 and +22.2 ps). R14 passes at -7.3 / +1.4 / +7.3 ps and R14N at +5.0 / +6.3 / +4.9 ps at SS / TT / FF.
+   * - 21
+     - Each revision's ECO stitches its new scan flops into the chains at the nearest point of its own placement, so the refit's new flops and those after them get other scan inputs than the base's, and the refit's logic check against the base fails as R12N's did with 14,936 scan inputs.
+     - high
+     - The insertion points are chosen once by flop name on the base's ECO database (``eco/overrun/scan_insertion.txt``), and the refit's ECO applies the same list.
+     - The refit's ECO database against the base's, a frozen-only run of ``signoff/kokopu_srs_north_overrun_logic.toml`` in ``make signoff``, and ``make scan-insertion-bad``, where the refit edited with insertion points of its own choosing must fail that check. Open: neither check has run, because no refit ECO database reached the final stage in R15.
+   * - 22
+     - The nearest clock leaf of a new register can be a gated one: a deadline counter on the evaluator's leaf stops during solve passes, and a header or OVERRUN flop on a lane's leaf is not clocked at the commit, so the flag never sets.
+     - high
+     - Each new register takes the clock net of the nearest 1.0 register whose clock comes from the same port through buffers alone, and the ECO stage stops if a new register's clock passes a clock gate.
+     - The ECO stage traces each new register's clock net back to its port (R15 and R15N: 22 registers on ungated core_clk leaves and 19 on cfg_clk leaves). Equivalence with the patched netlist and the bench's overrun run at gate level on the ECO's final netlist, with DEADLINE one below, equal to and one above a measured count, in the sign-off runs. R15: the stage traced all 41 new registers to their ports, and on the base's first ECO database equivalence proved 16,138 of 16,138 registers and the overrun run passed at gate level from four starts.
+   * - 23
+     - The new scan flops add pins to nets on which earlier incremental routing stopped with DRT-1231. A full reroute as the fallback gives every signal net new wires, defeats any ceiling on nets routed again and undoes the balance stage of the start database.
+     - high
+     - Only the nets whose pins changed are routed, in a scratch session that holds every other net as special wiring. Held nets that block a new pin are released for the next round, and the routes are copied back into the edited database.
+     - The nets_rerouted goal of both ECO configurations (at most 2,028). R15: the base's first ECO routed 1,027 nets again against the goal of 2,028, but its sign-off failed routing, DRC and LVS at held 1.0 wires. The causes and the rounds that followed are in the R15 record; open.
+   * - 24
+     - A new register adds a load to a 1.0 clock leaf, whose routing changes and moves the clock at every register on it by a few ps against +4.7 and +2.7 ps of hold, and the data paths into those registers are untouched nets that the ECO cannot repair.
+     - medium
+     - 1.0 cells change only by swaps to same-footprint twins of another threshold voltage, and the balance stage's clock-pair, hold and setup passes run over all paths after the ECO's routing.
+     - The ECO configurations' slack and clock checks and ``make clock-pair`` on both ECO databases, with the cells_moved goal at 0, and the slack of the touched registers before and after (``make eco-reports``). R15, base's first ECO: cells_moved 0, slack passed at every corner (hold +4.2 ps at FF), and the hold of the 125 registers on the changed clock leaves moved by 0.4 ps at most. The clock-pair check did not run on it; open.
+   * - 25
+     - With two ECOs, two more sign-off runs and a frozen-only check, one ``make signoff`` of both revisions comes to about 7 hours, nearly 8 on a full-reroute fallback, beyond a working session.
+     - medium
+     - The 1.0 sign-off runs move to ``make signoff-1.0``, and ``make signoff`` checks by checksum that the 1.0 final databases it rebuilt are release 1.0's (and signs off a revision again if not). The ECO routes only the changed nets, and the refit's relation to the base runs as a frozen-only check.
+     - One ``make signoff`` from a clean checkout with its stage times and the lock's busy periods: open, the release run of 1.1 has not run yet.

@@ -193,7 +193,7 @@ Choosing a revision
 
 The base revision is the one to use unless the chip's owner approves the host-interface block's larger outline. With that approval the north revision replaces it. Both have the same ports, function, clocks, port budgets and sign-off targets, and the same pin coordinates except on the north edge.
 
-The north revision's macros, pass-through stages and clock tree are placed anew. Its cells will fill about 55.5% of the area left free of macros and halos, against 49.1% in the base (R09). Its timing, insertion delays, power grid strap positions and views are its own, and each revision's views must be read with that revision only. The north revision has not been built yet, so its views, its sign-off and the pin comparison await that run.
+The north revision's macros, pass-through stages and clock tree are placed anew. Its cells will fill about 55.5% of the area left free of macros and halos, against 49.1% in the base (R09). Its timing, insertion delays, power grid strap positions and views are its own, and each revision's views must be read with that revision only.
 
 Views
 -----
@@ -285,6 +285,30 @@ Two properties of the model must be allowed for at chip level.
      - 110.4 ps
 
 We therefore use the models for chip setup with these margins, and time hold across the block boundary flat, from the netlist, SPEF and SDC views. Every run of the views prints these figures for each corner.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the step deadline of the interface note (sections Step deadline and Changes from release 1.0) as an ECO on both revisions' 1.0 layouts. Nothing at the block's boundary changes. Ports, pin shapes and order, outlines, clocks, port budgets, power pins and keep-outs are those of release 1.0, and the 1.1 views of a revision replace its 1.0 views one for one. The changes are for software and for the interrupt controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Effect
+   * - ID
+     - Reads 0x53525302, so software can tell release 1.1 from release 1.0 (0x53525301).
+   * - DEADLINE (0x0038)
+     - The budget of one step in core_clk cycles, counted from the step's last beat to its commit. 0, the reset value, turns the check off.
+   * - STATUS bit 6, OVERRUN
+     - Set by the commit of a step that overran. Sticky, cleared by writing 1.
+   * - IRQ_ENABLE bit 6
+     - Lets OVERRUN raise irq, which stays one level output on cfg_clk.
+   * - Frame header bit 51
+     - Set in the frame of a step that overran. It reads 0 while DEADLINE is 0.
+
+Software written for release 1.0 runs unchanged on release 1.1, because DEADLINE resets to 0.
 
 Estimates
 ---------

@@ -1,6 +1,40 @@
 Kokopu-SRS release notes
 ========================
 
+Release 1.1 (not yet released)
+-------------------------------
+
+Release 1.1 adds the step deadline (interface note, sections Step deadline and Changes from release 1.0) to both revisions' release 1.0 layouts as an ECO. Its sources, the ECO stage, its sign-off configurations and the release flow are in this repository. The ECO stage's routing is not yet clean (below). The release run, one ``make signoff`` from a clean checkout that rebuilds both 1.0 revisions, makes both ECOs and signs them off, has not run yet. Until it has, release 1.1 is not signed off, and the views of release 1.0 stay the ones to use.
+
+What 1.1 changes
+~~~~~~~~~~~~~~~~
+
+- The RTL change is ``eco/overrun/overrun.patch``, which ``make`` applies to a copy under ``build/overrun``, with the model and the bench. rtl/, tb/ and model/ still hold release 1.0 and build its databases unchanged.
+- The patched bench adds the run overrun and passes every run of release 1.0 with the new ID. CI runs the patched design's bench, coverage and mutants beside release 1.0's.
+- The ECO stage (``flow/eco_overrun.sh`` and the scripts it calls) changes each revision's 1.0 final database by new cells and changed connections only, and routes only the changed nets (specification, section Release 1.1).
+- ``make signoff`` now builds release 1.1. It rebuilds the 1.0 stages of both revisions, compares their final databases with release 1.0's by SHA-256 (``runs/release_1.0.sha256``, signing a revision off again if they differ), makes both ECOs and signs them off. Release 1.0's own two-revision run is ``make signoff-1.0``.
+
+Figures of the development run R15
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R15 made both ECOs on R14's databases stage by stage (``runs/r15_overrun_eco.rst``). The base's first ECO database, from the ECO scripts of commit 4e6b047, went through one whole sign-off run: ``SIGNOFF FAIL kokopu_srs_overrun (not signed off): 24 passed; failed: frozen, routing, drc, lvs, electrical``.
+
+- Passed: equivalence with the patched netlist (16,138 of 16,138 registers), the RTL match, gate-level simulation of the ten runs on both netlists, coverage (99.3% lines, 98.3% branches) and mutants (29 of 30, 16 of 20), setup +27.0 ps (func) and +7.9 ps (shift) at SS, hold +4.2 ps at FF, clocks, IR drop 0.81% at 91.4 mW, placement with no 1.0 cell moved, and the goals (512 cells added, 71 removed, 1,027 nets routed again).
+- Failed: 32 LVS shorts, routing markers (corner spacing, end-of-line keep-out), 106 DRC markers, 173 pins over the slew limit, and a frozen list that named fill cells, which sign-off does not count.
+- The views of that database were written and read back, the Liberty model within 0.44 ps of the block's own timing.
+
+The fixes of all five failures are in the ECO stage. The routing of the changed nets with the fixes has not come out clean: the router does not keep corner and end-of-line spacing against the held 1.0 wiring, and the rounds that should settle that had not converged by the end of R15.
+
+Open items
+~~~~~~~~~~
+
+- Neither revision of release 1.1 is signed off, and the release run has not run. The release run also has to show the stage times and the lock's busy periods of one ``make signoff`` against the six hours that it may take.
+- The ECO's routing: the scratch router's rounds against held special wiring did not converge in R15 (record R15, section The rounds of routing). This is the fourth attempt at routing only the changed nets; if it fails, the fallback is a full reroute with the balance stage after it, and the nets_rerouted goal would stay open.
+- The refit's frozen-only logic check against the base's ECO, its broken copy (``make scan-insertion-bad``), the pin comparison of the two ECO databases and the clock-pair check on the ECO databases have not run.
+- The shift-mode setup at SS fell from +17.0 ps to +7.9 ps in the base's first ECO on a 1.0 reset path, which was not traced to its cause.
+- The patched bench cannot show that the step count does not wrap at 17 bits, which needs a step of at least 131,072 cycles (testbench note). Mutant draws with other seeds (1 and 2) missed the 85% bar on 1.0 logic, and one mutant of the new logic (the count register without reset) cannot be seen at any port.
+- The items of release 1.0 below stay open.
+
 Release 1.0
 -----------
 

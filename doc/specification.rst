@@ -343,3 +343,22 @@ Power
 -----
 
 Static IR drop must stay within 3% of the supply on each rail at the typical corner, with each SRAM counted at 2.5 mW (40 mW for the 16 macros). The grid has M1 and M2 followpin rails and M8 and M9 straps, joined by via stacks, and each macro's M4 supply pins are reached by a macro grid.
+
+Release 1.1: the step deadline ECO
+----------------------------------
+
+Release 1.1 adds the step deadline of the interface note (section Step deadline) to the signed-off layouts of release 1.0. Ports, clocks, macros, modes, latency and the outlines stay as they are, and the quiet step stays within 340 cycles (the bench measures 324).
+
+The RTL change sits in four units. The step input unit flags the edge that takes the last beat of a well-framed packet. The sequencer counts from that edge in a 17-bit saturating counter, compares the count with DEADLINE in the commit cycle, and passes the outcome on as a fourth commit flag and as a fifth core event. The probe unit writes the flag into header bit 51, and the register unit holds DEADLINE, the sticky OVERRUN bit and its interrupt enable, and reads them back. At synthesis the change comes to 507 cells, 41 registers and 466 gates.
+
+We make the change as an ECO on each revision's 1.0 final database, not as a new run of the flow, because the chip's floorplan, pins and views of 1.0 are already with integration. The patched RTL, model and bench are a patch (``eco/overrun/overrun.patch``) that make applies to a copy, so rtl/, tb/ and model/ still build release 1.0. The ECO stage works as follows.
+
+- The patched RTL is synthesized by the flow's own synthesis script. Synthesis maps each unit afresh once any of its logic changes, so the two netlists differ in structure far beyond the change. The changed register, clock gate and macro inputs and output ports are therefore found by function. Both netlists are simulated on the same 8,192 patterns, and an input whose new cone reads a new register but simulates equal is settled by a SAT proof. The new cone of each changed input is copied cell by cell, except where an old net has the same function (same patterns and a SAT proof), which is then taken from the database.
+- Cells that only the old cones used are removed. An old net that now feeds three or more new cells gives them a buffer of their own, so that the 1.0 net gains one load.
+- New cells start at the mean location of their placed neighbours and are legalized with every 1.0 cell locked. The fill and decap cells under them are removed, and the gaps beside them are filled again.
+- Each new register is a scan flop. It takes the clock net of the nearest 1.0 register whose clock comes from the same port through buffers alone: ungated core_clk for the sequencer, probe and event registers, and cfg_clk for the host registers. The stage stops if a new register's clock passes a clock gate. The new registers join the chains after 1.0 registers of their own clock named in ``eco/overrun/scan_insertion.txt``, which the base's ECO chose by location and the refit applies unchanged, so both revisions keep one logic.
+- Only new nets are repaired, with buffers and delay cells. Every 1.0 cell and net is held, and the stage stops if a 1.0 cell changed.
+- Only the nets whose pins changed are routed again. A scratch session from the edited DEF holds every other net as special wiring, router's patches included, and routes the changed nets. Held nets with metal over a new cell on a layer that the cell uses are routed again too. The routes are copied into the edited database, which the router's checker then checks. The held nets that its violations name are routed again in a further round.
+- The balance stage of release 1.0 then runs over all paths, because the new loads on clock leaves move the clock at untouched registers. No 1.0 cell changes except by a swap to a twin of the same footprint.
+
+Each ECO has its own sign-off configuration with the locked limits, a frozen table whose start is that revision's 1.0 final database (ports, pin order, outline and placement kept), and goals on the change's size. No cell may move. An ECO of 507 cells adds at most twice as many (1,014, the repair's buffers included), removes at most as many (507), and routes at most four times as many nets again (2,028), since each new cell joins about two nets and the routing releases some neighbours. The refit's ECO keeps ports, logic and pin order against the base's ECO database, checked by a third configuration that runs the frozen check alone.

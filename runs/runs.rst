@@ -184,9 +184,27 @@ Runs
      - 0
      - 0 (routing, DRC and LVS pass)
      - 17,356 final
+   * - R15
+     - 4e6b047
+     - release 1.1's overrun ECO on R14's base database, balance, views, whole sign-off run: SIGNOFF FAIL (24 passed; frozen, routing, drc, lvs, electrical failed). Later forms of the ECO's routing did not converge (record)
+     - +27.0 ps (SS, sign-off); shift +7.9 ps
+     - 0
+     - +4.2 ps (FF, sign-off)
+     - 0
+     - about 290 routing markers, 106 DRC markers, 32 LVS shorts
+     - 17,180 (sign-off's cell area, against 17,126 in R14)
+   * - R15N
+     - 4e6b047
+     - the same ECO on R14N's database, to its final database; sign-off not run. Later forms of the routing did not converge (record)
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R14's and R14N's main figures, as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R14's and R14N's main figures (R15's failed run is not recorded), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.

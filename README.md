@@ -6,11 +6,15 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 
 ![Refit (north), routed (R14N)](runs/layout_north_routed.png)
 
+![Base with release 1.1's ECO cells in red, first ECO of R15 (not signed off)](runs/layout_overrun_eco_r15.png)
+
 ## Targets and results
 
-**Both revisions are signed off, and this is release 1.0.** The release run R14 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit e4fdfe4 with an empty build folder, which built both revisions. It ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, every project check passed on both, and the pin comparison passed (`runs/r14_release_run.rst`, `doc/release_notes.rst`).
+**Release 1.0 is signed off. Release 1.1 is not signed off yet.** Release 1.0's run R14 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (now `make signoff-1.0`) on a clean checkout of commit e4fdfe4 with an empty build folder, which built both revisions. It ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, every project check passed on both, and the pin comparison passed (`runs/r14_release_run.rst`, `doc/release_notes.rst`).
 
-The base's databases are the same as in R13 and R12b, so its figures are too. In R13 the refit missed hold at FF by 6.0 ps on three scan inputs of lane 3, fed straight from flops of lane 2's multiply-add 55 um away in the base's chain order, which the frozen logic keeps. The ECO stage's full reroute, which follows its hold repair, had taken up to 16 ps off those paths. The balance stage now gives the cells of any hold path still below zero after the last routing their RVT twins of the same footprint, from the launching flop on, which changes no wire. In R14N that took three flops to RVT and the refit's hold to +2.7 ps.
+Release 1.1 adds a step deadline: DEADLINE at 0x0038, STATUS and IRQ_ENABLE bit 6 (OVERRUN) and frame header bit 51, with ID 0x53525302 (interface note, sections Step deadline and Changes from release 1.0). Nothing at the ports, pins or outlines changes. It is made as an ECO on each revision's 1.0 final database: the RTL, model and bench change is `eco/overrun/overrun.patch`, applied by make to a copy, and the ECO stage (`flow/eco_overrun.sh`) adds 41 scan registers and 466 gates from the patched synthesis by function, moves no 1.0 cell and routes only the changed nets (specification, section Release 1.1). The patched design passes its bench (ten runs, the new overrun run included), coverage and mutants. The development run R15 (`runs/r15_overrun_eco.rst`) made both ECOs on R14's databases. The base's first ECO database passed 24 sign-off checks, equivalence with the patched netlist and timing among them, and failed routing, DRC, LVS, slew and its frozen list. The fixes of those are in the ECO stage, but its routing of only the changed nets has not yet come out clean at sign-off: the router does not keep corner and end-of-line spacing against the 1.0 wires that the ECO holds fixed, and R15's later rounds had not converged when this was written. The release run of 1.1 has not run.
+
+### Release 1.0 (R14, commit e4fdfe4)
 
 | Target | Base, R14 | Refit, R14N |
 | --- | --- | --- |
@@ -33,6 +37,23 @@ The base's databases are the same as in R13 and R12b, so its figures are too. In
 The SRAMs have only a typical timing view, so every timing and power figure on a path through a macro is an estimate. The record figures of R14 and R14N are in `runs/signoff.csv` (`--record`).
 
 LANES is 4. At the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units. On the RTL of commit 43a66ea the same synthesis gave 122,320 cells at LANES = 4 and 106,625 at LANES = 2 (R01). Two lanes would come nearer 50,000, but they halve the solve rate and give 577-cycle quiet steps, which miss the specification's 340-cycle step bound. We therefore keep four lanes, and the cell count stays open against the plan. Nothing was padded or left out to move the count.
+
+### Release 1.1, development run R15
+
+R15 made the overrun ECO on R14's final databases stage by stage, from the ECO scripts of commit 4e6b047 (`runs/r15_overrun_eco.rst`). Only the base's first ECO database went through a whole sign-off run. It ended `SIGNOFF FAIL kokopu_srs_overrun (not signed off): 24 passed; failed: frozen, routing, drc, lvs, electrical`, and the table gives its figures. The causes of the five failures were found and fixed in the ECO stage (commit 11893c8 and later), and the runs that followed are in the record. Neither revision of 1.1 is signed off.
+
+| Target | Base ECO, R15 first sign-off | Refit ECO, R15N |
+| --- | --- | --- |
+| core_clk 900 MHz at SS, sign-off parasitics | +27.0 ps (func), +7.9 ps (shift) | no sign-off run yet |
+| Hold at FF | +4.2 ps | no sign-off run yet |
+| Equivalence with the patched netlist, RTL match, gate-level simulation (ten runs, four starts, both netlists) | pass | - |
+| Bench, coverage, mutants of the patched design | pass; 99.3% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught | same RTL |
+| No 1.0 cell moved (cells_moved at most 0) | 0 | - |
+| Cells added, removed, nets routed again (at most 1,014, 507, 2,028) | 512, 71, 1,027 | - |
+| Routing, DRC, LVS | fail: corner-spacing and end-of-line markers, 106 DRC markers, 32 shorts, all at 1.0 wires held by the ECO's routing | - |
+| Slew and capacitance | fail: 173 pins over on one reused decode net of 72 pins | - |
+| IR drop, power, die | 0.81%, 91.4 mW, 44,433 um2 | - |
+| Quiet step at most 340 cycles | 324 | same RTL |
 
 ### Outlines
 
@@ -87,9 +108,11 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design and bench checks, mutants, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. The bench group runs beside the flow, and CI took 26.4 minutes on six shared cores in the measurement of `runs/ci_time.rst`, and 1,443 s (24.1 minutes) at the last stop; most of it is a single-threaded repair inside global placement. |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
-| `make signoff` | Both revisions from a clean checkout: every stage to GDS, ECO and balance included, the views, the whole `signoff run` and the project's own checks for each, side by side in their own build folders, then the pin comparison, its broken copy and the refit's utilization target on the base. The refit's placement starts once the base's has ended, since it takes the base's scan chains. Detailed routing (14 threads) and the sign-off runs (8 jobs) take one lock in turn, since two of them outgrow the machine's memory. The release run R14 took 17,119 s (4 hours 45 minutes). `make signoff-design DESIGN=...` does one revision. |
+| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 1.1's patched design side by side, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. CI took 1,443 s (24.1 minutes) at the stop before release 1.1's bench joined it; most of it is a single-threaded repair inside global placement. |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
+| `make signoff` | Release 1.1 from a clean checkout: the patched sources, both revisions' 1.0 stages to GDS, a SHA-256 comparison of their final databases with release 1.0's (`runs/release_1.0.sha256`; a revision that differs is signed off again at 1.0), both ECOs with their balance stage, views, ECO reports, whole `signoff run` and the project's own checks, then the refit's frozen-only logic check against the base's ECO, the pin comparison of the two ECO databases against `doc/pin_comparison.rst`, and the broken copies. Detailed routing and the sign-off runs take one lock in turn. It has not run yet. |
+| `make signoff-1.0` | Release 1.0's two-revision run, as R14 ran it (17,119 s). `make signoff-design DESIGN=...` does one revision. |
+| `make overrun-source`, `make ci-overrun-bench` | The patched copy of the sources in `build/overrun/` (from `eco/overrun/overrun.patch`), and its bench, coverage and mutants. |
 | `make pin-comparison` | Compares the ports of the two revisions' final databases and writes `doc/pin_comparison.rst`. |
 | `make backend-checks`, `make backend-checks-bad` | The project's own checks on the final database, and each on a broken input. |
 | `make cases` | Regenerates the bench's case files from the reference model. |
