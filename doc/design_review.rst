@@ -116,7 +116,7 @@ The faults below were found in the plan before design work, by working concrete 
      - Each revision's ECO stitches its new scan flops into the chains at the nearest point of its own placement, so the refit's new flops and those after them get other scan inputs than the base's, and the refit's logic check against the base fails as R12N's did with 14,936 scan inputs.
      - high
      - The insertion points are chosen once by flop name on the base's ECO database (``eco/overrun/scan_insertion.txt``), and the refit's ECO applies the same list.
-     - The refit's ECO database against the base's, a frozen-only run of ``signoff/kokopu_srs_north_overrun_logic.toml`` in ``make signoff``, and ``make scan-insertion-bad``, where the refit edited with insertion points of its own choosing must fail that check. Open: neither check has run, because no refit ECO database reached the final stage in R15.
+     - The refit's ECO database against the base's, a frozen-only run of ``signoff/kokopu_srs_north_overrun_logic.toml`` in ``make signoff``, and ``make scan-insertion-bad``, where the refit edited with insertion points of its own choosing must fail that check. R15: the refit's edited ECO netlist (placed, not yet routed) against the base's first ECO database passed frozen ports, logic and pin order (3 of 3). The refit edited with insertion points of its own choosing, all 41 other than the base's, failed it with 67 logic changes. The check on a routed refit ECO database is open.
    * - 22
      - The nearest clock leaf of a new register can be a gated one: a deadline counter on the evaluator's leaf stops during solve passes, and a header or OVERRUN flop on a lane's leaf is not clocked at the commit, so the flag never sets.
      - high

@@ -137,7 +137,7 @@ scan-insertion-bad:
 	-$(SIGNOFF) run signoff/kokopu_srs_north_overrun_logic.toml --only frozen -D odb=$(SCAN_BAD)/5_eco_edit.odb \
 	  --out build/signoff/scan_insertion_bad > $(SCAN_BAD)/frozen.log 2>&1
 	@grep -E '^(PASS|FAIL|ERROR)|^ +fail' $(SCAN_BAD)/frozen.log | head -5
-	@grep -q '^FAIL +frozen' $(SCAN_BAD)/frozen.log \
+	@grep -qE '^FAIL +frozen' $(SCAN_BAD)/frozen.log \
 	  && echo "scan-insertion-bad: failed as expected" \
 	  || { echo "scan-insertion-bad: the logic check passed a refit stitched by its own locations"; exit 1; }
 

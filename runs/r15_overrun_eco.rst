@@ -76,6 +76,11 @@ With those fixes the second base ECO's routing converged in the scratch session 
 The lengthened ends crowd the tracks next to the new cells, and the router stalled on a few dozen violations in each revision, so the third form was set aside. The repository keeps the second form, whose check after the splice now counts only markers at routed nets or new cells, with up to eight rounds. A last base run in that form was still routing when this record was written (commit of this record). Neither revision's ECO reached a final database after the first sign-off, so nothing after it has been measured at sign-off.
 
 
+The refit's logic against the base
+----------------------------------
+
+``signoff/kokopu_srs_north_overrun_logic.toml`` ran its frozen check alone on the refit's edited ECO netlist (placed, before routing, from the last ECO form) against the base's first ECO database: ``PASS frozen 3 of 3 items passed`` (ports, logic, pin order). ``make scan-insertion-bad`` edited the refit with insertion points of its own choosing, all 41 different from the base's list, and the same check failed it: ``fail logic: 67 changes: g_lane[2].u_lane.fma_b[24] (its cell or an input differs), ...``. The first run of that target printed the failure but reported it as a pass, because its grep lacked -E, and it was fixed and run again.
+
 Figures
 -------
 
