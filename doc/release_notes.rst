@@ -32,6 +32,7 @@ Open items
 - The ECO's routing: the scratch router's rounds against held special wiring did not converge in R15 (record R15, section The rounds of routing). This is the fourth attempt at routing only the changed nets; if it fails, the fallback is a full reroute with the balance stage after it, and the nets_rerouted goal would stay open.
 - The refit's frozen-only logic check ran on its edited ECO netlist against the base's first ECO database and passed, and its broken copy stitched by the refit's own locations failed it (67 logic changes), but not yet on a routed refit database. The pin comparison of the two ECO databases and the clock-pair check on the ECO databases have not run.
 - The shift-mode setup at SS fell from +17.0 ps to +7.9 ps in the base's first ECO on a 1.0 reset path, which was not traced to its cause.
+- CI runs two bench groups now and took 1,472 s on a clean clone of commit d1ce2fa, against the aim of 20 minutes.
 - The patched bench cannot show that the step count does not wrap at 17 bits, which needs a step of at least 131,072 cycles (testbench note). Mutant draws with other seeds (1 and 2) missed the 85% bar on 1.0 logic, and one mutant of the new logic (the count register without reset) cannot be seen at any port.
 - The items of release 1.0 below stay open.
 
