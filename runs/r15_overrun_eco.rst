@@ -73,7 +73,7 @@ With those fixes the second base ECO's routing converged in the scratch session 
      - 1,037 nets; 109 violations after round 1, 63 released; round 2 at 17 violations in its stubborn iterations when this record was written
      - 1,096 nets; 298 violations after round 1, 114 released; round 2 at 49 violations when this record was written
 
-The lengthened ends crowd the tracks next to the new cells, and the router stalled on a few dozen violations in each revision, so the third form was set aside. The repository keeps the second form, whose check after the splice now counts only markers at routed nets or new cells, with up to eight rounds. A last base run in that form was still routing when this record was written (commit of this record). Neither revision's ECO reached a final database after the first sign-off, so nothing after it has been measured at sign-off.
+The lengthened ends crowd the tracks next to the new cells, and the router stalled on a few dozen violations in each revision, so the third form was set aside. The repository keeps the second form, whose check after the splice now counts only markers at routed nets or new cells, with up to eight rounds. A last base run in that form gave: round 1, 87 router violations after 8 iterations and 52 held nets released; round 2, 1,089 nets routed clean; the check after the splice, 234 markers at routed nets or new cells and 171 held nets named; round 3, 1,260 nets, with the router held at 10 violations through its stubborn iterations when the session's time ran out. Neither revision's ECO reached a final database after the first sign-off, so nothing after it has been measured at sign-off.
 
 
 The refit's logic against the base
