@@ -12,14 +12,20 @@ python3 flow/eco_netlist.py "$start/1_synth.v" "$build/1_synth.v" "$build/eco_ch
   --liberty "$build/lib/*_SS_*.lib"
 START_DB=$start/6_final.odb ECO_CHANGES=$build/eco_changes.tcl $openroad flow/eco_overrun.tcl
 
-# Rounds of routing in the scratch session and checks of the spliced database. A round whose
-# routing or check ends with violations releases the held nets that they name (exit status
-# 2), and the next round routes those as well. The first round's routing only finds them, so
-# it stops after eight iterations.
-rm -f "$build/eco_released_nets.txt"
-for round in 1 2 3 4 5 6 7 8; do
-  iterations=64
+# Rounds of routing in the scratch session and checks of the spliced database. The first
+# round routes the changed nets (eco_round_nets.txt) on the edited database. A round whose
+# routing ends with violations adds the held nets that they name to its list and runs again on
+# the same database; the first round's routing only finds them, so it stops after eight
+# iterations. A check after the splice that finds violations leaves the spliced database as the
+# next round's start and names the nets that the next round routes (exit status 2 each time).
+rm -f "$build/eco_released_nets.txt" "$build/eco_keepouts.txt"
+cp "$build/eco_changed_nets.txt" "$build/eco_round_nets.txt"
+cp "$build/5_eco_edit.odb" "$build/5_eco_current.odb"
+cp "$build/5_eco_edit.def" "$build/5_eco_current.def"
+for round in 1 2 3 4 5 6 7 8 9 10; do
+  iterations=24
   [ $round = 1 ] && iterations=8
+  echo "eco_overrun: round $round"
   status=0
   ROUTE_ITERATIONS=$iterations $openroad flow/eco_route.tcl || status=$?
   if [ $status = 0 ]; then
@@ -31,5 +37,5 @@ for round in 1 2 3 4 5 6 7 8; do
     exit 1
   fi
 done
-echo "eco_overrun: violations left after 8 rounds"
+echo "eco_overrun: violations left after 10 rounds"
 exit 1

@@ -1,28 +1,25 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 # SESSION
-# A scratch session from the edited DEF. Every net that the ECO did not touch is held as
-# special wiring, shape by shape, so that the router sees its wires as fixed metal and routes
-# only the changed nets. Only this session's routes of the changed nets are kept (eco_splice.tcl).
-# The session is read from the DEF, because nets of a database read from .odb crashed the
-# router once made special.
+# A scratch session from the current ECO database's DEF: the edited database before the first
+# splice, the spliced one after it (eco_splice.tcl). Every net that this round does not route is
+# held as special wiring, shape by shape, so that the router sees its wires as fixed metal and
+# routes only this round's nets (eco_round_nets.txt). Only this session's routes of those nets
+# are kept. The session is read from the DEF, because nets of a database read from .odb crashed
+# the router once made special.
 set_thread_count $route_threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $build_dir/5_eco_edit.def
+read_def $build_dir/5_eco_current.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-# The changed nets, and the untouched nets that an earlier round released because the new
-# routes could not pass their wires
-set changed {}
-foreach list {eco_changed_nets.txt eco_released_nets.txt} {
-  if {![file exists $build_dir/$list]} continue
-  set file [open $build_dir/$list]
-  foreach name [split [string trim [read $file]] \n] {
-    if {$name ne ""} { dict set changed $name 1 }
-  }
-  close $file
-}
+# This round's nets. The first round routes the changed nets; a later round routes the nets
+# that the check after the last splice named, and the held nets that a round released. Nets
+# routed in an earlier round keep their routes, held like the 1.0 nets.
+set round_nets [read_names $build_dir/eco_round_nets.txt]
+# Every net that the ECO has routed or will route: the changed nets and the released ones
+set routed [dict merge [read_names $build_dir/eco_changed_nets.txt] [read_names $build_dir/eco_released_nets.txt]]
 
 # NEW CELLS
 # A new cell stands where fill was, and a 1.0 wire may cross it on M1 or M2, the layers of the
@@ -71,40 +68,6 @@ proc over_new_cell {layer x0 y0 x1 y1} {
   return 0
 }
 
-# The shapes of a wire: segments and vias from its paths, and the router's patches, which the
-# paths leave out, from its opcodes. Each is a layer or via, and a box or a via's origin.
-proc wire_shapes {wire} {
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        lappend shapes [list via [expr {$via ne "NULL" ? $via : [$shape getVia]}] {*}[$shape getViaXY]]
-      } else {
-        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set point {0 0}
-  while {[set opcode [$decoder next]] != 12} {
-    if {$opcode == 4 || $opcode == 5} { set point [lrange [$decoder getPoint] 0 1] }
-    if {$opcode == 8} {
-      set index [$decoder getJunctionId]
-      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx0 dy0 dx1 dy1
-      lassign $point x y
-      lappend shapes [list box [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-    }
-  }
-  return $shapes
-}
-
 proc crosses_new_cell {shapes} {
   foreach shape $shapes {
     lassign $shape kind object
@@ -130,21 +93,22 @@ proc crosses_new_cell {shapes} {
 # HELD NETS
 # A held net keeps every shape of its wire as special wiring, the router's patches included:
 # without them (R15) new wires came within the spacing of a patch, and sign-off's DRC found
-# 106 markers that the router had not seen. A released net still has its 1.0 wires in the
-# DEF, and loses them here.
+# 106 markers that the router had not seen. A net that this round routes loses its wires here.
+# A 1.0 net with metal over a new cell is released (above); a net that the ECO routed was routed
+# with the new cells in place.
 set held 0
 set boxes 0
 set crossing {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[dict exists $changed [$net getName]]} {
+  if {[dict exists $round_nets [$net getName]]} {
     odb::dbWire_destroy [$net getWire]
     continue
   }
   set wire [$net getWire]
   set shapes [wire_shapes $wire]
-  if {[crosses_new_cell $shapes]} {
-    dict set changed [$net getName] 1
+  if {![dict exists $routed [$net getName]] && [crosses_new_cell $shapes]} {
+    dict set round_nets [$net getName] 1
     lappend crossing [$net getName]
     odb::dbWire_destroy $wire
     continue
@@ -165,13 +129,31 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] { $iterm setSpecial }
   incr held
 }
-if {[llength $crossing]} {
-  set file [open $build_dir/eco_released_nets.txt a]
-  foreach name $crossing { puts $file $name }
+add_names $build_dir/eco_released_nets.txt $crossing
+add_names $build_dir/eco_round_nets.txt $crossing
+puts "eco_route: [llength $crossing] nets with metal over a new cell released"
+puts "eco_route: $held nets held as $boxes special shapes, [dict size $round_nets] nets to route"
+
+# KEEP-OUTS
+# Each marker that the check after an earlier round's splice found at a routed net becomes an
+# obstruction on its layer (eco_keepouts.txt, rectangles in microns, made by eco_splice.tcl), so
+# that the router keeps its ordinary spacing from the held corner or line end that it cannot
+# judge. The obstructions live in this session only.
+set keepout_count 0
+if {[file exists $build_dir/eco_keepouts.txt]} {
+  set dbu [$tech getDbUnitsPerMicron]
+  set file [open $build_dir/eco_keepouts.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "eco_route: keep-out on unknown layer $layer_name" }
+    odb::dbObstruction_create $block $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    incr keepout_count
+  }
   close $file
 }
-puts "eco_route: [llength $crossing] nets with metal over a new cell released"
-puts "eco_route: $held nets held as $boxes special shapes, [dict size $changed] nets to route"
+puts "eco_route: $keepout_count keep-outs from earlier checks"
 
 # ROUTES
 # The route stage's layer adjustments, so that the new wires keep to its spacing of tracks.
@@ -193,19 +175,24 @@ set drc_report $report_dir/eco_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations} {
-  set released {}
+  # The nets that the violations name join this round's list, and the next round routes them
+  # all again from the same database. A named 1.0 net is released.
+  set named {}
   set file [open $drc_report]
   foreach line [split [read $file] \n] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $changed $name]} { dict set released $name 1 }
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $round_nets $name]} { dict set named $name 1 }
     }
   }
   close $file
-  set file [open $build_dir/eco_released_nets.txt a]
-  foreach name [dict keys $released] { puts $file $name }
-  close $file
-  puts "eco_route: $violations violations after $iterations iterations, [dict size $released] held nets released"
+  add_names $build_dir/eco_round_nets.txt [dict keys $named]
+  set new_released {}
+  foreach name [dict keys $named] {
+    if {![dict exists $routed $name]} { lappend new_released $name }
+  }
+  add_names $build_dir/eco_released_nets.txt $new_released
+  puts "eco_route: $violations violations after $iterations iterations, [dict size $named] held nets added to the round"
   exit 2
 }
 write_db $build_dir/5_eco_routes.odb

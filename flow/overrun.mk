@@ -10,7 +10,7 @@ OVERRUN_FILES  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 
 ifdef START_BUILD
 ECO_INPUTS = $(START_BUILD)/6_final.odb $(START_BUILD)/1_synth.v $(START_BUILD)/6_final.v $(B)/1_synth.v \
-  flow/eco_netlist.py flow/eco_overrun.sh flow/eco_overrun.tcl flow/eco_route.tcl flow/eco_splice.tcl \
+  flow/eco_netlist.py flow/eco_overrun.sh flow/eco_overrun.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl \
   $(OVERRUN_LIST) constraints/func.sdc $(SETUP)
 ECO_STAGE = env START_BUILD=$(START_BUILD) SCAN_LIST=$(OVERRUN_LIST) bash flow/eco_overrun.sh
 SIGNOFF_STAGES = final views final-clock-reports eco-reports
