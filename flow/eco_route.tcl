@@ -175,24 +175,82 @@ set drc_report $report_dir/eco_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations} {
-  # The nets that the violations name join this round's list, and the next round routes them
-  # all again from the same database. A named 1.0 net is released.
+  # The held nets that the violations name join this round's list, and so do the held nets
+  # with metal within 0.2 um of a violation on its layer or the next ones: a violation with a
+  # power net alone (R16: shorts with a supply via on M3) names no net that could give way.
+  # (A window of 0.5 um on every layer took in about 60 nets a violation.) Keep-outs in those
+  # windows go, since the nets around them are routed again. The next round routes the list
+  # again from the same database. A named 1.0 net is released.
   set named {}
+  set windows {}
+  set margin [expr {round(0.2 * [$tech getDbUnitsPerMicron])}]
+  set dbu [$tech getDbUnitsPerMicron]
   set file [open $drc_report]
   foreach line [split [read $file] \n] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $round_nets $name]} { dict set named $name 1 }
     }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x0 y0 x1 y1 layer_name]} {
+      set level [[$tech findLayer $layer_name] getRoutingLevel]
+      if {$level == 0} { set level [[[$tech findLayer $layer_name] getUpperLayer] getRoutingLevel] }
+      lappend windows [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+        [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}] $level]
+    }
   }
   close $file
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $round_nets [$net getName]]} continue
+    set near 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+        } else {
+          set levels [list [[$sbox getTechLayer] getRoutingLevel]]
+        }
+        foreach window $windows {
+          lassign $window wx0 wy0 wx1 wy1 level
+          if {[$sbox xMax] < $wx0 || [$sbox xMin] > $wx1 || [$sbox yMax] < $wy0 || [$sbox yMin] > $wy1} continue
+          foreach shape_level $levels {
+            if {abs($shape_level - $level) <= 1} { set near 1 }
+          }
+          if {$near} break
+        }
+        if {$near} break
+      }
+      if {$near} break
+    }
+    if {$near} { dict set named [$net getName] 1 }
+  }
   add_names $build_dir/eco_round_nets.txt [dict keys $named]
   set new_released {}
   foreach name [dict keys $named] {
     if {![dict exists $routed $name]} { lappend new_released $name }
   }
   add_names $build_dir/eco_released_nets.txt $new_released
-  puts "eco_route: $violations violations after $iterations iterations, [dict size $named] held nets added to the round"
+  set kept {}
+  set dropped 0
+  if {[file exists $build_dir/eco_keepouts.txt]} {
+    set file [open $build_dir/eco_keepouts.txt]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line eq ""} continue
+      lassign $line - kx0 ky0 kx1 ky1
+      set inside 0
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1 -
+        if {round($kx1 * $dbu) >= $wx0 && round($kx0 * $dbu) <= $wx1 && round($ky1 * $dbu) >= $wy0 && round($ky0 * $dbu) <= $wy1} { set inside 1 }
+      }
+      if {$inside} { incr dropped } else { lappend kept $line }
+    }
+    close $file
+    set file [open $build_dir/eco_keepouts.txt w]
+    foreach line $kept { puts $file $line }
+    close $file
+  }
+  puts "eco_route: $violations violations after $iterations iterations, [dict size $named] held nets added to the round, $dropped keep-outs dropped"
+  if {![dict size $named]} { error "eco_route: no held net near the violations, see $drc_report" }
   exit 2
 }
 write_db $build_dir/5_eco_routes.odb
