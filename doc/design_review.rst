@@ -126,7 +126,7 @@ The faults below were found in the plan before design work, by working concrete 
      - The new scan flops add pins to nets on which earlier incremental routing stopped with DRT-1231. A full reroute as the fallback gives every signal net new wires, defeats any ceiling on nets routed again and undoes the balance stage of the start database.
      - high
      - Only the nets whose pins changed are routed, in a scratch session that holds every other net as special wiring. Held nets that block a new pin are released for the next round, and the routes are copied back into the edited database.
-     - The nets_rerouted goal of both ECO configurations (at most 2,028). R15: the base's first ECO routed 1,027 nets again against the goal of 2,028, but its sign-off failed routing, DRC and LVS at held 1.0 wires. The causes and the rounds that followed are in the R15 record; open.
+     - The nets_rerouted goal of both ECO configurations (at most 2,028). R15: the base's first ECO routed 1,027 nets again against the goal of 2,028, but its sign-off failed routing, DRC and LVS at held 1.0 wires. The causes and the rounds that followed are in the R15 record. R16: the router does not judge a held net's convex corners and line ends (corner spacing and end-of-line keep-out); keep-outs at the check's markers and rounds that route only the named nets on the spliced database did not converge either (base: 7 rounds, last 43 violations at the 21st iteration; refit: 5 rounds, 1 violation left), so the fourth attempt is set aside and the stage's fallback, ``ECO_ROUTE=full``, routes every signal net (R16 record). The nets_rerouted goal then stays open; open.
    * - 24
      - A new register adds a load to a 1.0 clock leaf, whose routing changes and moves the clock at every register on it by a few ps against +4.7 and +2.7 ps of hold, and the data paths into those registers are untouched nets that the ECO cannot repair.
      - medium

@@ -4,14 +4,14 @@ Kokopu-SRS release notes
 Release 1.1 (not yet released)
 -------------------------------
 
-Release 1.1 adds the step deadline (interface note, sections Step deadline and Changes from release 1.0) to both revisions' release 1.0 layouts as an ECO. Its sources, the ECO stage, its sign-off configurations and the release flow are in this repository. The ECO stage's routing is not yet clean (below). The release run, one ``make signoff`` from a clean checkout that rebuilds both 1.0 revisions, makes both ECOs and signs them off, has not run yet. Until it has, release 1.1 is not signed off, and the views of release 1.0 stay the ones to use.
+Release 1.1 adds the step deadline (interface note, sections Step deadline and Changes from release 1.0) to both revisions' release 1.0 layouts as an ECO. Its sources, the ECO stage, its sign-off configurations and the release flow are in this repository. Routing only the changed nets did not converge, and the ECO stage now routes every signal net again (below). The release run, one ``make signoff`` from a clean checkout that rebuilds both 1.0 revisions, makes both ECOs and signs them off, has not run yet. Until it has, release 1.1 is not signed off, and the views of release 1.0 stay the ones to use.
 
 What 1.1 changes
 ~~~~~~~~~~~~~~~~
 
 - The RTL change is ``eco/overrun/overrun.patch``, which ``make`` applies to a copy under ``build/overrun``, with the model and the bench. rtl/, tb/ and model/ still hold release 1.0 and build its databases unchanged.
 - The patched bench adds the run overrun and passes every run of release 1.0 with the new ID. CI runs the patched design's bench, coverage and mutants beside release 1.0's.
-- The ECO stage (``flow/eco_overrun.sh`` and the scripts it calls) changes each revision's 1.0 final database by new cells and changed connections only, and routes only the changed nets (specification, section Release 1.1).
+- The ECO stage (``flow/eco_overrun.sh`` and the scripts it calls) changes each revision's 1.0 final database by new cells and changed connections only, moves no 1.0 cell, and routes every signal net again (``ECO_ROUTE=full``, the fallback of the specification, section Release 1.1). Routing only the changed nets (``ECO_ROUTE=changed``) stays in the stage but did not converge (records R15 and R16).
 - ``make signoff`` now builds release 1.1. It rebuilds the 1.0 stages of both revisions, compares their final databases with release 1.0's by SHA-256 (``runs/release_1.0.sha256``, signing a revision off again if they differ), makes both ECOs and signs them off. Release 1.0's own two-revision run is ``make signoff-1.0``.
 
 Figures of the development run R15
@@ -23,15 +23,25 @@ R15 made both ECOs on R14's databases stage by stage (``runs/r15_overrun_eco.rst
 - Failed: 32 LVS shorts, routing markers (corner spacing, end-of-line keep-out), 106 DRC markers, 173 pins over the slew limit, and a frozen list that named fill cells, which sign-off does not count.
 - The views of that database were written and read back, the Liberty model within 0.44 ps of the block's own timing.
 
-The fixes of all five failures are in the ECO stage. The routing of the changed nets with the fixes has not come out clean: the router does not keep corner and end-of-line spacing against the held 1.0 wiring, and the rounds that should settle that had not converged by the end of R15.
+The fixes of all five failures are in the ECO stage. The routing of the changed nets with the fixes did not come out clean in R15 or R16: the router does not judge the convex corners and line ends of held 1.0 wiring, and neither keep-outs at the checker's markers nor rounds of only the named nets converged (``runs/r16_overrun_eco.rst``).
+
+Figures of the development run R16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R16 (``runs/r16_overrun_eco.rst``) set the routing of only the changed nets aside after keep-outs at the checker's markers and rounds of only the named nets did not converge, and routed the base's ECO by the fallback, every signal net again, on R15's base edit. Its final database went through a sign-off run of the layout and timing groups only: ``SIGNOFF FAIL kokopu_srs_overrun (not signed off): 10 passed; failed: electrical, goals``.
+
+- Passed: [frozen] ports, pin order, outline and placement (no 1.0 cell moved; 540 cells added, the 71 listed removed, 3 resized), routing (0 violations, opens and shorts), DRC (0 in the deck's default draw of windows), LVS, setup +22.0 ps (func) and +43.5 ps (shift) at SS, hold +4.6 ps at FF, clocks, slew and capacitance (worst slew 316.7 ps against 320).
+- Failed: one port (``step_in_valid``) met a new gate beside its buffer, which the ECO's edit now avoids (not yet routed and signed off); and nets_rerouted, 69,274 against 2,028, which the full reroute cannot meet and which is listed in ``signoff/pending``.
+- Not run on it: the bench, equivalence and power groups, the views and the project's own checks. The refit has no routed 1.1 database.
 
 Open items
 ~~~~~~~~~~
 
 - Neither revision of release 1.1 is signed off, and the release run has not run. The release run also has to show the stage times and the lock's busy periods of one ``make signoff`` against the six hours that it may take.
-- The ECO's routing: the scratch router's rounds against held special wiring did not converge in R15 (record R15, section The rounds of routing). This is the fourth attempt at routing only the changed nets; if it fails, the fallback is a full reroute with the balance stage after it, and the nets_rerouted goal would stay open.
+- The ECO's routing: routing only the changed nets, the fourth attempt at an incremental route on this design, did not converge (records R15 and R16). The stage routes every signal net again, and the nets_rerouted goal (at most 2,028) stays open in ``signoff/pending`` with its figure. The refit's full reroute had not finished when this was written.
+- Time of the release run: with the fallback, each ECO adds a full detailed route (45 minutes for the base in R16) under the lock that serializes detailed routing, on top of R14's 4 h 45 min for release 1.0 and the two sign-off runs, so one ``make signoff`` would come to about 7 to 8 hours against the six that it may take (design review, case 25). Where that time is cut is open.
 - The refit's frozen-only logic check ran on its edited ECO netlist against the base's first ECO database and passed, and its broken copy stitched by the refit's own locations failed it (67 logic changes), but not yet on a routed refit database. The pin comparison of the two ECO databases and the clock-pair check on the ECO databases have not run.
-- The shift-mode setup at SS fell from +17.0 ps to +7.9 ps in the base's first ECO on a 1.0 reset path, which was not traced to its cause.
+- The shift-mode setup at SS fell from +17.0 ps to +7.9 ps in the base's first ECO on a 1.0 reset path, and came back to +43.5 ps once every net was routed again (R16); the cause was not traced.
 - CI runs two bench groups now and took 1,472 s on a clean clone of commit d1ce2fa, against the aim of 20 minutes.
 - The patched bench cannot show that the step count does not wrap at 17 bits, which needs a step of at least 131,072 cycles (testbench note). Mutant draws with other seeds (1 and 2) missed the 85% bar on 1.0 logic, and one mutant of the new logic (the count register without reset) cannot be seen at any port.
 - The items of release 1.0 below stay open.

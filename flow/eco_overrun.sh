@@ -12,6 +12,11 @@ python3 flow/eco_netlist.py "$start/1_synth.v" "$build/1_synth.v" "$build/eco_ch
   --liberty "$build/lib/*_SS_*.lib"
 START_DB=$start/6_final.odb ECO_CHANGES=$build/eco_changes.tcl $openroad flow/eco_overrun.tcl
 
+# The fallback (ECO_ROUTE=full): every signal net is routed again, and nets_rerouted counts them.
+if [ "${ECO_ROUTE:-changed}" = full ]; then
+  exec $openroad flow/eco_full_route.tcl
+fi
+
 # Rounds of routing in the scratch session and checks of the spliced database. The first
 # round routes the changed nets (eco_round_nets.txt) on the edited database. A round whose
 # routing ends with violations adds the held nets that they name to its list and runs again on

@@ -96,7 +96,20 @@ proc key_net {key} {
       return $net
     }
     port {
-      return [[$::block findBTerm $name] getNet]
+      # An input port of release 1.0 meets logic only through its port buffer, so a new cell
+      # that reads the port takes the buffer's output (R16: a new gate on the step_in_valid
+      # port net failed sign-off's port_buffers item).
+      set net [[$::block findBTerm $name] getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1} {
+        set load [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+          foreach iterm [$load getITerms] {
+            if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+          }
+        }
+      }
+      return $net
     }
     tie {
       return [tie_net $name]

@@ -10,9 +10,13 @@ OVERRUN_FILES  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 
 ifdef START_BUILD
 ECO_INPUTS = $(START_BUILD)/6_final.odb $(START_BUILD)/1_synth.v $(START_BUILD)/6_final.v $(B)/1_synth.v \
-  flow/eco_netlist.py flow/eco_overrun.sh flow/eco_overrun.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl \
-  $(OVERRUN_LIST) constraints/func.sdc $(SETUP)
-ECO_STAGE = env START_BUILD=$(START_BUILD) SCAN_LIST=$(OVERRUN_LIST) bash flow/eco_overrun.sh
+  flow/eco_netlist.py flow/eco_overrun.sh flow/eco_overrun.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl flow/eco_full_route.tcl \
+  $(OVERRUN_LIST) constraints/func.sdc $(SETUP) $(B)/eco_route.mode
+# The ECO's routing. Routing only the changed nets (changed: scratch rounds, splices and checks)
+# did not converge in R15 and R16, so release 1.1 takes the fallback, which routes every signal
+# net again (full) and leaves the nets_rerouted goal open (signoff/pending).
+ECO_ROUTE ?= full
+ECO_STAGE = env START_BUILD=$(START_BUILD) SCAN_LIST=$(OVERRUN_LIST) ECO_ROUTE=$(ECO_ROUTE) bash flow/eco_overrun.sh
 SIGNOFF_STAGES = final views final-clock-reports eco-reports
 BACKEND_CHECKS = check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair full-sweeps
 endif
@@ -25,6 +29,12 @@ BASE_OVERRUN_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_overrun BUILD
 NORTH_OVERRUN_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_north_overrun BUILD_DIR=$(NORTH_OVERRUN) REVISION=north \
   START_BUILD=$(NORTH_BUILD) RTL_FILES="$(OVERRUN_FILES)" SIGNOFF_CONFIG=signoff/kokopu_srs_north_overrun.toml \
   DESIGN_FILE=$(OVERRUN)/design.json CASE_DIR=$(OVERRUN)/src/tests/cases
+
+# The routing mode is a stage input by content, so that a change of ECO_ROUTE makes the stage run again.
+$(B)/eco_route.mode: FORCE
+	@mkdir -p $(B)
+	@echo $(ECO_ROUTE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 .PHONY: overrun-source overrun-base overrun-north overrun-compared ci-overrun-bench release-checksums \
         scan-insertion-bad eco-reports

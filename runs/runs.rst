@@ -202,6 +202,24 @@ Runs
      - 0
      -
      -
+   * - R16
+     - 979ba5a, eco_full_route.tcl
+     - rounds of the changed nets' routing with keep-outs (did not converge), then the fallback: every signal net routed again on R15's base edit, balance, final, sign-off of the layout and timing groups: SIGNOFF FAIL (10 passed; electrical's port_buffers and the nets_rerouted goal failed)
+     - +22.0 ps (SS, sign-off); shift +43.5 ps
+     - 0
+     - +4.6 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,183 (sign-off's cell area)
+   * - R16N
+     - 979ba5a
+     - rounds of the changed nets' routing on R15N's edit (did not converge, 1 violation left after round 5); full reroute started and stopped
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 

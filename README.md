@@ -6,13 +6,13 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 
 ![Refit (north), routed (R14N)](runs/layout_north_routed.png)
 
-![Base with release 1.1's ECO cells in red, first ECO of R15 (not signed off)](runs/layout_overrun_eco_r15.png)
+![Base with release 1.1's ECO cells in red, R16's full reroute (not signed off)](runs/layout_overrun_eco_r16.png)
 
 ## Targets and results
 
 **Release 1.0 is signed off. Release 1.1 is not signed off yet.** Release 1.0's run R14 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (now `make signoff-1.0`) on a clean checkout of commit e4fdfe4 with an empty build folder, which built both revisions. It ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, every project check passed on both, and the pin comparison passed (`runs/r14_release_run.rst`, `doc/release_notes.rst`).
 
-Release 1.1 adds a step deadline: DEADLINE at 0x0038, STATUS and IRQ_ENABLE bit 6 (OVERRUN) and frame header bit 51, with ID 0x53525302 (interface note, sections Step deadline and Changes from release 1.0). Nothing at the ports, pins or outlines changes. It is made as an ECO on each revision's 1.0 final database: the RTL, model and bench change is `eco/overrun/overrun.patch`, applied by make to a copy, and the ECO stage (`flow/eco_overrun.sh`) adds 41 scan registers and 466 gates from the patched synthesis by function, moves no 1.0 cell and routes only the changed nets (specification, section Release 1.1). The patched design passes its bench (ten runs, the new overrun run included), coverage and mutants. The development run R15 (`runs/r15_overrun_eco.rst`) made both ECOs on R14's databases. The base's first ECO database passed 24 sign-off checks, equivalence with the patched netlist and timing among them, and failed routing, DRC, LVS, slew and its frozen list. The fixes of those are in the ECO stage, but its routing of only the changed nets has not yet come out clean at sign-off: the router does not keep corner and end-of-line spacing against the 1.0 wires that the ECO holds fixed, and R15's later rounds had not converged when this was written. The release run of 1.1 has not run.
+Release 1.1 adds a step deadline: DEADLINE at 0x0038, STATUS and IRQ_ENABLE bit 6 (OVERRUN) and frame header bit 51, with ID 0x53525302 (interface note, sections Step deadline and Changes from release 1.0). Nothing at the ports, pins or outlines changes. It is made as an ECO on each revision's 1.0 final database: the RTL, model and bench change is `eco/overrun/overrun.patch`, applied by make to a copy, and the ECO stage (`flow/eco_overrun.sh`) adds 41 scan registers and 466 gates from the patched synthesis by function, moves no 1.0 cell and routes only the changed nets (specification, section Release 1.1). The patched design passes its bench (ten runs, the new overrun run included), coverage and mutants. The development run R15 (`runs/r15_overrun_eco.rst`) made both ECOs on R14's databases. The base's first ECO database passed 24 sign-off checks, equivalence with the patched netlist and timing among them, and failed routing, DRC, LVS, slew and its frozen list. The fixes of those are in the ECO stage. Routing only the changed nets, the fourth attempt at an incremental ECO route on this design, did not converge in R15 or in R16 (`runs/r16_overrun_eco.rst`): the router does not judge the convex corners and line ends of the 1.0 wires that it holds fixed, and neither keep-outs at the checker's markers nor rounds of only the named nets reached a clean database. The ECO stage therefore takes the plan's fallback and routes every signal net again (`ECO_ROUTE=full`), which leaves the nets_rerouted goal open (`signoff/pending`). In R16 the base's ECO routed that way came out with 0 router violations; the results of its partial sign-off run are below. The refit's full reroute, both whole sign-off runs and the release run of 1.1 have not run.
 
 ### Release 1.0 (R14, commit e4fdfe4)
 
@@ -54,6 +54,21 @@ R15 made the overrun ECO on R14's final databases stage by stage, from the ECO s
 | Slew and capacitance | fail: 173 pins over on one reused decode net of 72 pins | - |
 | IR drop, power, die | 0.81%, 91.4 mW, 44,433 um2 | - |
 | Quiet step at most 340 cycles | 324 | same RTL |
+
+### Release 1.1, development run R16
+
+R16 continued R15 on R14's databases (`runs/r16_overrun_eco.rst`). Routing only the changed nets did not converge in either revision, and the base's ECO was then routed by the fallback, every signal net again, from the base's edited database of R15's last run (edit scripts of commit 11893c8) with the fallback's `flow/eco_full_route.tcl`, followed by the balance and final stages. That database went through a sign-off run of the layout and timing groups only (`signoff run ... --only lock,frozen,placement,routing,drc,lvs,corners,parasitics,slack,clocks,electrical,goals`): `SIGNOFF FAIL kokopu_srs_overrun (not signed off): 10 passed; failed: electrical, goals`. The bench, equivalence, power and IR groups were not run on it, and the refit was not routed to the end.
+
+| Target | Base ECO, R16 (full reroute, partial sign-off run) | Refit ECO, R16N |
+| --- | --- | --- |
+| core_clk 900 MHz at SS, sign-off parasitics | +22.0 ps (func), +43.5 ps (shift) | not routed to the end |
+| Hold at FF | +4.6 ps | - |
+| Routing, DRC, LVS | pass: 0 violations, 0 opens, 0 shorts; 0 DRC violations in the 90 of the die's 450 windows that the deck's default draw ran on; LVS traced to the cells' pins | - |
+| No 1.0 cell moved, [frozen] ports, pin order, outline, placement | pass: 0 cells moved, 540 added, 71 removed (the listed ones), 3 resized | - |
+| Nets routed again (at most 2,028) | 69,274: open, listed in `signoff/pending`, since the fallback routes every signal net | - |
+| Slew and capacitance | 0 pins over at every corner and mode; worst slew 316.7 ps at SS against 320 (`eco_273/B`) | - |
+| Port buffers | fail: a new AND3 read the `step_in_valid` port net beside its buffer. The ECO stage now takes the buffer's output for a port (commit of this record); its edit was checked on a new base edit, whose routing had not finished when this was written | - |
+| Clocks | pass: skew 55.3 ps, clock pin slew 34.1 ps, port skew within limits | - |
 
 ### Outlines
 
@@ -110,7 +125,7 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 | --- | --- |
 | `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 1.1's patched design side by side, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. CI took 1,472 s (24.5 minutes) on a clean clone of commit d1ce2fa with an empty HOME, against 1,443 s at the stop before release 1.1's bench joined it; most of it is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
-| `make signoff` | Release 1.1 from a clean checkout: the patched sources, both revisions' 1.0 stages to GDS, a SHA-256 comparison of their final databases with release 1.0's (`runs/release_1.0.sha256`; a revision that differs is signed off again at 1.0), both ECOs with their balance stage, views, ECO reports, whole `signoff run` and the project's own checks, then the refit's frozen-only logic check against the base's ECO, the pin comparison of the two ECO databases against `doc/pin_comparison.rst`, and the broken copies. Detailed routing and the sign-off runs take one lock in turn. It has not run yet. |
+| `make signoff` | Release 1.1 from a clean checkout: the patched sources, both revisions' 1.0 stages to GDS, a SHA-256 comparison of their final databases with release 1.0's (`runs/release_1.0.sha256`; a revision that differs is signed off again at 1.0), both ECOs (by default routing every signal net again, `ECO_ROUTE=full`; `ECO_ROUTE=changed` routes only the changed nets, which has not converged) with their balance stage, views, ECO reports, whole `signoff run` and the project's own checks, then the refit's frozen-only logic check against the base's ECO, the pin comparison of the two ECO databases against `doc/pin_comparison.rst`, and the broken copies. Detailed routing and the sign-off runs take one lock in turn. It has not run yet. |
 | `make signoff-1.0` | Release 1.0's two-revision run, as R14 ran it (17,119 s). `make signoff-design DESIGN=...` does one revision. |
 | `make overrun-source`, `make ci-overrun-bench` | The patched copy of the sources in `build/overrun/` (from `eco/overrun/overrun.patch`), and its bench, coverage and mutants. |
 | `make pin-comparison` | Compares the ports of the two revisions' final databases and writes `doc/pin_comparison.rst`. |
