@@ -42,7 +42,7 @@ Open items
 - Time of the release run: with the fallback, each ECO adds a full detailed route (45 minutes for the base in R16) under the lock that serializes detailed routing, on top of R14's 4 h 45 min for release 1.0 and the two sign-off runs, so one ``make signoff`` would come to about 7 to 8 hours against the six that it may take (design review, case 25). Where that time is cut is open.
 - The refit's frozen-only logic check ran on its edited ECO netlist against the base's first ECO database and passed, and its broken copy stitched by the refit's own locations failed it (67 logic changes), but not yet on a routed refit database. The pin comparison of the two ECO databases and the clock-pair check on the ECO databases have not run.
 - The shift-mode setup at SS fell from +17.0 ps to +7.9 ps in the base's first ECO on a 1.0 reset path, and came back to +43.5 ps once every net was routed again (R16); the cause was not traced.
-- CI runs two bench groups now and took 1,472 s on a clean clone of commit d1ce2fa, against the aim of 20 minutes.
+- CI runs two bench groups now and took 1,640 s on a clean clone of commit 323bddc (beside a detailed route of eight threads; 1,472 s on d1ce2fa), against the aim of 20 minutes.
 - The patched bench cannot show that the step count does not wrap at 17 bits, which needs a step of at least 131,072 cycles (testbench note). Mutant draws with other seeds (1 and 2) missed the 85% bar on 1.0 logic, and one mutant of the new logic (the count register without reset) cannot be seen at any port.
 - The items of release 1.0 below stay open.
 
