@@ -31,7 +31,8 @@ Figures of the development run R16
 R16 (``runs/r16_overrun_eco.rst``) set the routing of only the changed nets aside after keep-outs at the checker's markers and rounds of only the named nets did not converge, and routed the base's ECO by the fallback, every signal net again, on R15's base edit. Its final database went through a sign-off run of the layout and timing groups only: ``SIGNOFF FAIL kokopu_srs_overrun (not signed off): 10 passed; failed: electrical, goals``.
 
 - Passed: [frozen] ports, pin order, outline and placement (no 1.0 cell moved; 540 cells added, the 71 listed removed, 3 resized), routing (0 violations, opens and shorts), DRC (0 in the deck's default draw of windows), LVS, setup +22.0 ps (func) and +43.5 ps (shift) at SS, hold +4.6 ps at FF, clocks, slew and capacitance (worst slew 316.7 ps against 320).
-- Failed: one port (``step_in_valid``) met a new gate beside its buffer, which the ECO's edit now avoids (not yet routed and signed off); and nets_rerouted, 69,274 against 2,028, which the full reroute cannot meet and which is listed in ``signoff/pending``.
+- Failed: one port (``step_in_valid``) met a new gate beside its buffer, which the ECO's edit now avoids; and nets_rerouted, 69,274 against 2,028, which the full reroute cannot meet and which is listed in ``signoff/pending``.
+- R16b, the corrected edit routed and finished the same way, ``--only lock,frozen,slack,electrical``: port_buffers, frozen and slack pass (hold +1.2 ps at FF), and 9 pins of new cells are over the slew limit at SS (worst 324.3 ps against 320), which is open: the edit repairs new nets on estimated wires, with no margin for the full reroute's detours.
 - Not run on it: the bench, equivalence and power groups, the views and the project's own checks. The refit has no routed 1.1 database.
 
 Open items

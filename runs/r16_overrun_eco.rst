@@ -92,7 +92,7 @@ A sign-off run of the layout and timing groups
    * - goals
      - cells_moved 0, cells_added 540, cells_removed 71 pass; nets_rerouted 69,274 against at most 2,028 fails (listed in ``signoff/pending``); the bench's cycle goals had no figure, since the bench was not run
 
-The port_buffers failure: the patched synthesis reads ``step_in_valid`` straight from the port in one new gate (``eco_462``, an AND3), and the edit connected it to the port net beside release 1.0's buffer on it. A port that meets logic only through its buffer is one of the block's own rules. The edit now takes the buffer's output for any input port whose net has a buffer as its only load (``key_net`` in ``flow/eco_overrun.tcl``); on a new base edit the port net has that buffer alone as its load, where the first edit had the AND3 beside it. The routing of that new edit had not finished when this record was written, so the corrected database has not been signed off.
+The port_buffers failure: the patched synthesis reads ``step_in_valid`` straight from the port in one new gate (``eco_462``, an AND3), and the edit connected it to the port net beside release 1.0's buffer on it. A port that meets logic only through its buffer is one of the block's own rules. The edit now takes the buffer's output for any input port whose net has a buffer as its only load (``key_net`` in ``flow/eco_overrun.tcl``); on a new base edit the port net has that buffer alone as its load, where the first edit had the AND3 beside it. That corrected edit was then routed the same way (0 violations after the 30th iteration, 39 minutes beside CI), balanced (two RVT hold swaps, one SLVT slew swap; +24.9 ps setup and +1.2 ps hold on the flow's extraction) and finished. ``signoff run ... --only lock,frozen,slack,electrical`` on it (R16b): ``SIGNOFF FAIL kokopu_srs_overrun (not signed off): 3 passed; failed: electrical``. port_buffers passes now; frozen passes (540 added, 71 removed, 0 moved, 2 resized); slack passes with setup +24.9 ps (func) and +31.8 ps (shift) at SS and hold +1.2 ps at FF; but 9 pins of new cells are over the slew limit at SS in both modes (worst ``eco_273/B`` 324.3 ps and ``eco_250/A1`` 322.8 ps against 320). The edit repairs new nets on estimated wires before routing, and the balance stage left 20 such pins within 5% of the limit with no faster twin, so the next step is a repair of the new nets with a margin for the router's detours. Routing, DRC and LVS were not run on R16b.
 
 Against R15's first ECO, the shift-mode setup at SS came back from +7.9 to +43.5 ps: the reset path that R15 showed was routed anew. It was not traced further.
 

@@ -67,7 +67,7 @@ R16 continued R15 on R14's databases (`runs/r16_overrun_eco.rst`). Routing only 
 | No 1.0 cell moved, [frozen] ports, pin order, outline, placement | pass: 0 cells moved, 540 added, 71 removed (the listed ones), 3 resized | - |
 | Nets routed again (at most 2,028) | 69,274: open, listed in `signoff/pending`, since the fallback routes every signal net | - |
 | Slew and capacitance | 0 pins over at every corner and mode; worst slew 316.7 ps at SS against 320 (`eco_273/B`) | - |
-| Port buffers | fail: a new AND3 read the `step_in_valid` port net beside its buffer. The ECO stage now takes the buffer's output for a port (commit of this record); its edit was checked on a new base edit, whose routing had not finished when this was written | - |
+| Port buffers | fail: a new AND3 read the `step_in_valid` port net beside its buffer. The ECO stage now takes the buffer's output for a port. On that corrected edit, routed and finished the same way (R16b, `--only lock,frozen,slack,electrical`), port_buffers, frozen and slack pass (setup +24.9 / +31.8 ps at SS, hold +1.2 ps at FF), but 9 new-cell pins are over the slew limit at SS (worst 324.3 ps against 320): open | - |
 | Clocks | pass: skew 55.3 ps, clock pin slew 34.1 ps, port skew within limits | - |
 
 ### Outlines
