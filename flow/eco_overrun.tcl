@@ -248,6 +248,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
 foreach inst $eco_insts {
   if {![dict exists $placed [$inst getName]]} { error "eco: no placed neighbour for [$inst getName]" }
 }
+# A split buffer with more than 24 loads started at the pins of its input net alone, since the
+# passes leave out nets of many pins. In R16b one so placed sat at the end of its 57 loads, 65 um
+# from the farthest, and broke the slew limit at SS after routing (324 ps against 320), where
+# the estimate before routing had shown none. Each split buffer now goes to the mean of its loads.
+foreach inst $split_buffers {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
 
 # CLOCKS
 # A new register takes the clock net of the nearest 1.0 register whose clock comes from the
