@@ -374,6 +374,42 @@ if {[file exists $scan_list]} {
   close $file
   puts "eco: scan insertion points chosen by location, written to $choice"
 }
+# The list names registers, not places, and the refit's placement can put a new register far
+# from the register it follows: in R17N three new registers took the scan enable leaf of a
+# register 60 um away, and one took its scan data from a register as far, which broke the slew
+# limit on those 1.0 nets. So each new register takes the scan enable leaf of the nearest 1.0
+# scan register whose enable comes from the same port with the same polarity, and a new
+# register more than 20 um from the 1.0 cell that drives its scan data gets a buffer beside that
+# cell, whose new net the repair below may buffer and size. A register whose scan data already
+# comes from a new cell (the buffer of a register inserted at the same point) is on a new net.
+proc enable_source {net} {
+  set parity 0
+  while {$net ne "NULL"} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} { return [list $driver $parity] }
+    if {$kind eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set parity [expr {1 - $parity}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set enable_sources {}
+set enable_leaves {}
+foreach candidate [$block getInsts] {
+  if {![string match SDF* [[$candidate getMaster] getName]] || ![dict exists $cells_before [$candidate getName]]} continue
+  set net [[$candidate findITerm SE] getNet]
+  if {$net eq "NULL"} continue
+  if {![dict exists $enable_sources [$net getName]]} { dict set enable_sources [$net getName] [enable_source $net] }
+  set source [dict get $enable_sources [$net getName]]
+  if {$source ne ""} { dict lappend enable_leaves $source [list {*}[$candidate getLocation] $net] }
+}
+set scan_buffers {}
 foreach insertion $insertions {
   lassign $insertion name after
   set inst [$block findInst [db_name $name]]
@@ -385,8 +421,35 @@ foreach insertion $insertions {
   [$next findITerm SI] disconnect
   [$inst findITerm SI] connect $link
   [$next findITerm SI] connect [[$inst findITerm QN] getNet]
-  [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+  lassign [$inst getLocation] x y
+  set enable [[$previous findITerm SE] getNet]
+  set source [enable_source $enable]
+  if {$source eq ""} { error "eco: the scan enable of $after comes from no port through buffers and inverters" }
+  set best ""
+  foreach leaf [dict get $enable_leaves $source] {
+    lassign $leaf lx ly net
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  [$inst findITerm SE] connect [lindex $best 1]
+  lassign [net_driver $link] kind driver
+  if {$kind ne "pin"} { error "eco: the scan data of $name has no driving cell" }
+  lassign [[$driver getInst] getLocation] dx dy
+  set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+  puts [format "eco: scan %s after %s, enable %s (%.1f um), data driver %.1f um away" $name $after \
+    [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}] [expr {$distance / double($dbu)}]]
+  if {$distance > 20 * $dbu && [dict exists $cells_before [[$driver getInst] getName]]} {
+    set buffer_name eco_scan_[expr {[llength $scan_buffers] + 1}]
+    set load [get_pins -of_objects [get_cells [$inst getName]] -filter "name == SI"]
+    set buffer [insert_buffer -net [get_nets [$link getName]] -load_pins $load -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    lappend scan_buffers $buffer
+  }
 }
+puts "eco: [llength $scan_buffers] scan data links buffered"
 foreach inst $new_registers {
   foreach pin {CLK D SI SE QN} {
     if {[[$inst findITerm $pin] getNet] eq "NULL"} { error "eco: [$inst getName]/$pin is not connected" }
