@@ -4,7 +4,7 @@ Kokopu-SRS release notes
 Release 1.1 (not yet released)
 -------------------------------
 
-Release 1.1 adds the step deadline (interface note, sections Step deadline and Changes from release 1.0) to both revisions' release 1.0 layouts as an ECO. Its sources, the ECO stage, its sign-off configurations and the release flow are in this repository. Routing only the changed nets did not converge, and the ECO stage now routes every signal net again (below). The release run, one ``make signoff`` from a clean checkout that rebuilds both 1.0 revisions, makes both ECOs and signs them off, has not run yet. Until it has, release 1.1 is not signed off, and the views of release 1.0 stay the ones to use.
+Release 1.1 adds the step deadline (interface note, sections Step deadline and Changes from release 1.0) to both revisions' release 1.0 layouts as an ECO. Its sources, the ECO stage, its sign-off configurations and the release flow are in this repository. Routing only the changed nets did not converge, and the ECO stage now routes every signal net again (below). In the development runs R17 and R17bN both revisions' ECOs pass every sign-off check but the nets_rerouted goal, which stays open (``SIGNOFF OPEN``). The release run, one ``make signoff`` from a clean checkout that rebuilds both 1.0 revisions, makes both ECOs and signs them off, has not run yet. Until it has, release 1.1 is not signed off, and the views of release 1.0 stay the ones to use.
 
 What 1.1 changes
 ~~~~~~~~~~~~~~~~
@@ -35,13 +35,23 @@ R16 (``runs/r16_overrun_eco.rst``) set the routing of only the changed nets asid
 - R16b, the corrected edit routed and finished the same way, ``--only lock,frozen,slack,electrical``: port_buffers, frozen and slack pass (hold +1.2 ps at FF), and 9 pins of new cells are over the slew limit at SS (worst 324.3 ps against 320), which is open: the edit repairs new nets on estimated wires, with no margin for the full reroute's detours.
 - Not run on it: the bench, equivalence and power groups, the views and the project's own checks. The refit has no routed 1.1 database.
 
+Figures of the development runs R17 and R17bN
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R17 (``runs/r17_overrun_eco.rst``) ran ``make ... signoff-design`` for each revision's ECO on R14's databases, with the full reroute. The base's ECO is from the scripts of commit 8ef07cb, the refit's second ECO (R17bN) from commit 6b3dc83.
+
+- Base: ``SIGNOFF OPEN kokopu_srs_overrun (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record``. Setup +10.9 ps (func) and +33.9 ps (shift) at SS, hold +0.9 ps at FF, 0 pins over the slew limit (worst 283.8 ps), 0 router and DRC violations, LVS, equivalence, bench, coverage and mutants pass; 540 cells added, 71 removed, 0 moved, 2 resized; nets_rerouted 69,135 against 2,028 (open). Every project check passed, the clock pair at -4.5 / +3.3 / +8.9 ps at SS / TT / FF, and the views read back.
+- Refit: ``SIGNOFF OPEN kokopu_srs_north_overrun (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record``. Setup +2.0 ps (func) and +87.0 ps (shift) at SS, hold +4.9 ps at FF, 0 pins over the slew limit (worst 315.6 ps), 0 router and DRC violations, LVS, equivalence, bench, coverage and mutants pass; 553 cells added (17 of them scan data buffers), 71 removed, 0 moved, 48 resized (the balance stage's Vt swaps); nets_rerouted 78,583 against 2,028 (open). Every project check passed, utilization 55.6% against 55.5%, the clock pair at -0.0 / +2.5 / +1.3 ps, and the views read back within 0.48 ps.
+- The refit's frozen-only logic check against the base's ECO database passed (ports, logic, pin order), the pin comparison of the two ECO databases gave release 1.0's table unchanged, and their broken copies failed as they must.
+- Fixed on the way: the buffer that the edit gives the new loads of an old net now stands at the mean of its loads (R16b's slew misses), and a new register takes the nearest scan enable leaf of its source and polarity, with a buffer on a scan data link of more than 20 um (R17N's slew misses at scan pins).
+
 Open items
 ~~~~~~~~~~
 
 - Neither revision of release 1.1 is signed off, and the release run has not run. The release run also has to show the stage times and the lock's busy periods of one ``make signoff`` against the six hours that it may take.
-- The ECO's routing: routing only the changed nets, the fourth attempt at an incremental route on this design, did not converge (records R15 and R16). The stage routes every signal net again, and the nets_rerouted goal (at most 2,028) stays open in ``signoff/pending`` with its figure. The refit's full reroute had not finished when this was written.
-- Time of the release run: with the fallback, each ECO adds a full detailed route (45 minutes for the base in R16) under the lock that serializes detailed routing, on top of R14's 4 h 45 min for release 1.0 and the two sign-off runs, so one ``make signoff`` would come to about 7 to 8 hours against the six that it may take (design review, case 25). Where that time is cut is open.
-- The refit's frozen-only logic check ran on its edited ECO netlist against the base's first ECO database and passed, and its broken copy stitched by the refit's own locations failed it (67 logic changes), but not yet on a routed refit database. The pin comparison of the two ECO databases and the clock-pair check on the ECO databases have not run.
+- The ECO's routing: routing only the changed nets did not converge in the fourth attempt (records R15 and R16), nor in a fifth that removed the wires of the nets named by DRT-1231 one try at a time (record R17). The stage routes every signal net again, and the nets_rerouted goal (at most 2,028) stays open in ``signoff/pending`` with its figures (R17: 69,135 in the base, 78,583 in the refit).
+- Time of the release run: with the fallback, each ECO adds a full detailed route (44 minutes at eight threads in R17) under the lock that serializes detailed routing. With the 1.0 sign-off runs left out when the checksums match, the estimate from R14's and R17's stage times is about 6 h 10 min at R14's 14 routing threads, against the six hours that it may take (design review, case 25); it has not been measured. Two full reroutes side by side do not fit in memory: the router's stubborn-tiles passes reached 30.8 GB in R17.
+- Margins are thin in both ECO databases: hold +0.9 ps at FF in the base, setup +2.0 ps at SS in the refit (a lane 1 multiply-add path that the full reroute moved; the balance stage took it from -14.1 ps by 40 SLVT swaps). Each full reroute gives the 1.0 paths new wires, so these figures move from run to run.
 - The shift-mode setup at SS fell from +17.0 ps to +7.9 ps in the base's first ECO on a 1.0 reset path, and came back to +43.5 ps once every net was routed again (R16); the cause was not traced.
 - CI runs two bench groups now and took 1,640 s on a clean clone of commit 323bddc (beside a detailed route of eight threads; 1,472 s on d1ce2fa), against the aim of 20 minutes.
 - The patched bench cannot show that the step count does not wrap at 17 bits, which needs a step of at least 131,072 cycles (testbench note). Mutant draws with other seeds (1 and 2) missed the 85% bar on 1.0 logic, and one mutant of the new logic (the count register without reset) cannot be seen at any port.

@@ -354,11 +354,11 @@ The RTL change sits in four units. The step input unit flags the edge that takes
 We make the change as an ECO on each revision's 1.0 final database, not as a new run of the flow, because the chip's floorplan, pins and views of 1.0 are already with integration. The patched RTL, model and bench are a patch (``eco/overrun/overrun.patch``) that make applies to a copy, so rtl/, tb/ and model/ still build release 1.0. The ECO stage works as follows.
 
 - The patched RTL is synthesized by the flow's own synthesis script. Synthesis maps each unit afresh once any of its logic changes, so the two netlists differ in structure far beyond the change. The changed register, clock gate and macro inputs and output ports are therefore found by function. Both netlists are simulated on the same 8,192 patterns, and an input whose new cone reads a new register but simulates equal is settled by a SAT proof. The new cone of each changed input is copied cell by cell, except where an old net has the same function (same patterns and a SAT proof), which is then taken from the database.
-- Cells that only the old cones used are removed. An old net that now feeds three or more new cells gives them a buffer of their own, so that the 1.0 net gains one load.
+- Cells that only the old cones used are removed. An old net that now feeds three or more new cells gives them a buffer of their own, so that the 1.0 net gains one load. The buffer stands at the mean location of its loads.
 - New cells start at the mean location of their placed neighbours and are legalized with every 1.0 cell locked. The fill and decap cells under them are removed, and the gaps beside them are filled again.
-- Each new register is a scan flop. It takes the clock net of the nearest 1.0 register whose clock comes from the same port through buffers alone: ungated core_clk for the sequencer, probe and event registers, and cfg_clk for the host registers. The stage stops if a new register's clock passes a clock gate. The new registers join the chains after 1.0 registers of their own clock named in ``eco/overrun/scan_insertion.txt``, which the base's ECO chose by location and the refit applies unchanged, so both revisions keep one logic.
+- Each new register is a scan flop. It takes the clock net of the nearest 1.0 register whose clock comes from the same port through buffers alone: ungated core_clk for the sequencer, probe and event registers, and cfg_clk for the host registers. The stage stops if a new register's clock passes a clock gate. The new registers join the chains after 1.0 registers of their own clock named in ``eco/overrun/scan_insertion.txt``, which the base's ECO chose by location and the refit applies unchanged, so both revisions keep one logic. Since the list names registers and not places, each new register takes the scan enable leaf of the nearest 1.0 scan register whose enable comes from the same port with the same polarity, and a new register more than 20 um from the 1.0 cell that drives its scan data gets a buffer beside that cell, whose new net the repair may buffer.
 - Only new nets are repaired, with buffers and delay cells. Every 1.0 cell and net is held, and the stage stops if a 1.0 cell changed.
-- The plan was to route again only the nets whose pins changed (``ECO_ROUTE=changed``). A scratch session from the edited DEF holds every other net as special wiring, router's patches included, and routes the changed nets. Held nets with metal over a new cell on a layer that the cell uses are routed again too, as are held nets that the router's violations name and those within 0.2 um of them. The routes are copied into the edited database, which the router's checker then checks, because the router does not judge a held net's convex corners and line ends against its new wires (corner spacing and end-of-line keep-out). A marker at a routed net becomes a keep-out for the later rounds, a slab of 4 nm along the held shape's side of the marker; on M2, where such a slab can close a pin's access, the held net is routed again instead. The next round routes again only the nets that the markers name, on the spliced database. This fourth attempt at an incremental route did not converge in R16 (record R16), so the stage takes its fallback (``ECO_ROUTE=full``, the default): every signal net of the edited database is routed again with the route stage's settings, as release 1.0's ECO stage does. Cells, fill and supply wires stay as the edit left them, and the nets_rerouted goal below stays open.
+- The plan was to route again only the nets whose pins changed (``ECO_ROUTE=changed``). A scratch session from the edited DEF holds every other net as special wiring, router's patches included, and routes the changed nets. Held nets with metal over a new cell on a layer that the cell uses are routed again too, as are held nets that the router's violations name and those within 0.2 um of them. The routes are copied into the edited database, which the router's checker then checks, because the router does not judge a held net's convex corners and line ends against its new wires (corner spacing and end-of-line keep-out). A marker at a routed net becomes a keep-out for the later rounds, a slab of 4 nm along the held shape's side of the marker; on M2, where such a slab can close a pin's access, the held net is routed again instead. The next round routes again only the nets that the markers name, on the spliced database. This fourth attempt at an incremental route did not converge in R16 (record R16). A fifth, in R17, routed the changed nets in the edited database itself with every other net keeping its wires, and removed the wires of each net whose pin the router found without an access point (the router's DRT-1231), as the tool notes advise; five tries stopped at five different 1.0 pins in the first three iterations (record R17). So the stage takes its fallback (``ECO_ROUTE=full``, the default): every signal net of the edited database is routed again with the route stage's settings, as release 1.0's ECO stage does. Cells, fill and supply wires stay as the edit left them, and the nets_rerouted goal below stays open.
 - The balance stage of release 1.0 then runs over all paths, because the new loads on clock leaves move the clock at untouched registers. No 1.0 cell changes except by a swap to a twin of the same footprint.
 
 Each ECO has its own sign-off configuration with the locked limits, a frozen table whose start is that revision's 1.0 final database (ports, pin order, outline and placement kept), and goals on the change's size. No cell may move. An ECO of 507 cells adds at most twice as many (1,014, the repair's buffers included), removes at most as many (507), and routes at most four times as many nets again (2,028), since each new cell joins about two nets and the routing releases some neighbours. With the full reroute every signal net counts, so that goal is listed in ``signoff/pending`` with its figure. The refit's ECO keeps ports, logic and pin order against the base's ECO database, checked by a third configuration that runs the frozen check alone.

@@ -220,9 +220,36 @@ Runs
      - 0
      -
      -
+   * - R17
+     - 8ef07cb
+     - base ECO with split buffers at their loads' mean, full reroute, balance, views, whole sign-off run with --record: SIGNOFF OPEN (28 passed; nets_rerouted 69,135 open); every own check passed
+     - +10.9 ps (SS, sign-off); shift +33.9 ps
+     - 0
+     - +0.9 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,183 (sign-off's cell area)
+   * - R17N
+     - 8ef07cb
+     - refit ECO, full reroute, whole sign-off run: SIGNOFF FAIL (27 passed; electrical: 12 pins over the slew limit at SS at new registers' scan enable and data links)
+     - +10.7 ps (SS, sign-off)
+     - 0
+     - +1.5 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,210 (sign-off's cell area)
+   * - R17bN
+     - 6b3dc83
+     - refit ECO with the nearest scan enable leaf and 17 scan data buffers, full reroute, balance (48 threshold-voltage swaps), views, whole sign-off run with --record: SIGNOFF OPEN (28 passed; nets_rerouted 78,583 open); every own check passed
+     - +2.0 ps (SS, sign-off); shift +87.0 ps
+     - 0
+     - +4.9 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,211 (sign-off's cell area)
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R14's and R14N's main figures (R15's failed run is not recorded), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R14's and R14N's main figures, and R17's and R17bN's for the two ECO configurations (R15's failed run is not recorded), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.

@@ -29,3 +29,33 @@ kokopu_srs_north,setup_slack_ns,0.003928
 kokopu_srs_north,synth_cells,119677
 kokopu_srs_north,timed_endpoints,67078
 kokopu_srs_north,wire_length_um,1.01624e+06
+kokopu_srs_north_overrun,bench_pass_cycles,321
+kokopu_srs_north_overrun,bench_quiet_step_cycles,324
+kokopu_srs_north_overrun,cell_area_um2,17211.4
+kokopu_srs_north_overrun,core_area_um2,39969.9
+kokopu_srs_north_overrun,die_area_um2,40904.3
+kokopu_srs_north_overrun,excepted_endpoints,5828
+kokopu_srs_north_overrun,exceptions,9
+kokopu_srs_north_overrun,hold_slack_ns,0.004879
+kokopu_srs_north_overrun,max_delays_ns,1
+kokopu_srs_north_overrun,period_ns,1.111
+kokopu_srs_north_overrun,power_mw,91.823
+kokopu_srs_north_overrun,setup_slack_ns,0.002021
+kokopu_srs_north_overrun,synth_cells,120255
+kokopu_srs_north_overrun,timed_endpoints,67242
+kokopu_srs_north_overrun,wire_length_um,1.02699e+06
+kokopu_srs_overrun,bench_pass_cycles,321
+kokopu_srs_overrun,bench_quiet_step_cycles,324
+kokopu_srs_overrun,cell_area_um2,17183.1
+kokopu_srs_overrun,core_area_um2,43473.3
+kokopu_srs_overrun,die_area_um2,44433.3
+kokopu_srs_overrun,excepted_endpoints,5828
+kokopu_srs_overrun,exceptions,9
+kokopu_srs_overrun,hold_slack_ns,0.000928
+kokopu_srs_overrun,max_delays_ns,1
+kokopu_srs_overrun,period_ns,1.111
+kokopu_srs_overrun,power_mw,91.415
+kokopu_srs_overrun,setup_slack_ns,0.010917
+kokopu_srs_overrun,synth_cells,120255
+kokopu_srs_overrun,timed_endpoints,67242
+kokopu_srs_overrun,wire_length_um,861579

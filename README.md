@@ -6,13 +6,15 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 
 ![Refit (north), routed (R14N)](runs/layout_north_routed.png)
 
-![Base with release 1.1's ECO cells in red, R16's full reroute (not signed off)](runs/layout_overrun_eco_r16.png)
+![Base with release 1.1's ECO cells in red (R17, not signed off)](runs/layout_overrun_eco_r17.png)
+
+![Refit with release 1.1's ECO cells in red (R17bN, not signed off)](runs/layout_north_overrun_eco_r17b.png)
 
 ## Targets and results
 
 **Release 1.0 is signed off. Release 1.1 is not signed off yet.** Release 1.0's run R14 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (now `make signoff-1.0`) on a clean checkout of commit e4fdfe4 with an empty build folder, which built both revisions. It ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, every project check passed on both, and the pin comparison passed (`runs/r14_release_run.rst`, `doc/release_notes.rst`).
 
-Release 1.1 adds a step deadline: DEADLINE at 0x0038, STATUS and IRQ_ENABLE bit 6 (OVERRUN) and frame header bit 51, with ID 0x53525302 (interface note, sections Step deadline and Changes from release 1.0). Nothing at the ports, pins or outlines changes. It is made as an ECO on each revision's 1.0 final database: the RTL, model and bench change is `eco/overrun/overrun.patch`, applied by make to a copy, and the ECO stage (`flow/eco_overrun.sh`) adds 41 scan registers and 466 gates from the patched synthesis by function, moves no 1.0 cell and routes only the changed nets (specification, section Release 1.1). The patched design passes its bench (ten runs, the new overrun run included), coverage and mutants. The development run R15 (`runs/r15_overrun_eco.rst`) made both ECOs on R14's databases. The base's first ECO database passed 24 sign-off checks, equivalence with the patched netlist and timing among them, and failed routing, DRC, LVS, slew and its frozen list. The fixes of those are in the ECO stage. Routing only the changed nets, the fourth attempt at an incremental ECO route on this design, did not converge in R15 or in R16 (`runs/r16_overrun_eco.rst`): the router does not judge the convex corners and line ends of the 1.0 wires that it holds fixed, and neither keep-outs at the checker's markers nor rounds of only the named nets reached a clean database. The ECO stage therefore takes the plan's fallback and routes every signal net again (`ECO_ROUTE=full`), which leaves the nets_rerouted goal open (`signoff/pending`). In R16 the base's ECO routed that way came out with 0 router violations; the results of its partial sign-off run are below. The refit's full reroute, both whole sign-off runs and the release run of 1.1 have not run.
+Release 1.1 adds a step deadline: DEADLINE at 0x0038, STATUS and IRQ_ENABLE bit 6 (OVERRUN) and frame header bit 51, with ID 0x53525302 (interface note, sections Step deadline and Changes from release 1.0). Nothing at the ports, pins or outlines changes. It is made as an ECO on each revision's 1.0 final database: the RTL, model and bench change is `eco/overrun/overrun.patch`, applied by make to a copy, and the ECO stage (`flow/eco_overrun.sh`) adds 41 scan registers and 466 gates from the patched synthesis by function, and moves no 1.0 cell (specification, section Release 1.1). The patched design passes its bench (ten runs, the new overrun run included), coverage and mutants. Routing only the changed nets did not converge: the fourth attempt at an incremental ECO route on this design (R15, R16: the router does not judge the convex corners and line ends of 1.0 wires that it holds fixed) and a fifth (R17: removing the wires of each net that DRT-1231 names stopped at a new pin in each of five tries). The ECO stage therefore takes the plan's fallback and routes every signal net again (`ECO_ROUTE=full`), which leaves the nets_rerouted goal open (`signoff/pending`). In the development runs R17 and R17bN both ECOs end `SIGNOFF OPEN` with that goal the only open item, and every project check passes on both (below). The release run of 1.1 has not run, so release 1.1 is not signed off.
 
 ### Release 1.0 (R14, commit e4fdfe4)
 
@@ -38,37 +40,37 @@ The SRAMs have only a typical timing view, so every timing and power figure on a
 
 LANES is 4. At the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units. On the RTL of commit 43a66ea the same synthesis gave 122,320 cells at LANES = 4 and 106,625 at LANES = 2 (R01). Two lanes would come nearer 50,000, but they halve the solve rate and give 577-cycle quiet steps, which miss the specification's 340-cycle step bound. We therefore keep four lanes, and the cell count stays open against the plan. Nothing was padded or left out to move the count.
 
-### Release 1.1, development run R15
+### Release 1.1, development runs R17 and R17bN
 
-R15 made the overrun ECO on R14's final databases stage by stage, from the ECO scripts of commit 4e6b047 (`runs/r15_overrun_eco.rst`). Only the base's first ECO database went through a whole sign-off run. It ended `SIGNOFF FAIL kokopu_srs_overrun (not signed off): 24 passed; failed: frozen, routing, drc, lvs, electrical`, and the table gives its figures. The causes of the five failures were found and fixed in the ECO stage (commit 11893c8 and later), and the runs that followed are in the record. Neither revision of 1.1 is signed off.
+R17 (`runs/r17_overrun_eco.rst`) ran `make ... signoff-design` for each revision's ECO on R14's 1.0 databases in our working copy, one revision after the other: the edit, the full reroute, balance, GDS, views, ECO reports, the whole `signoff run` and the project's own checks. The base's ECO (R17) is from the scripts of commit 8ef07cb. The refit's first ECO (R17N) failed on slew at scan pins, and its second (R17bN) is from commit 6b3dc83, whose only change to the stage is in how a new register joins its chain, which leaves the base's edit as it was (no scan data buffer, and the enable leaf chosen by nearness). These are development runs, not the release run, and neither revision of 1.1 is signed off: both end `SIGNOFF OPEN`, with nets_rerouted the one open item.
 
-| Target | Base ECO, R15 first sign-off | Refit ECO, R15N |
+- Base, R17: `SIGNOFF OPEN kokopu_srs_overrun (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record` (the run with `--record`, which wrote the configuration's row of `runs/signoff.csv`).
+- Refit, R17bN: `SIGNOFF OPEN kokopu_srs_north_overrun (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record` (also with `--record`).
+
+| Target | Base ECO, R17 (commit 8ef07cb) | Refit ECO, R17bN (commit 6b3dc83) |
 | --- | --- | --- |
-| core_clk 900 MHz at SS, sign-off parasitics | +27.0 ps (func), +7.9 ps (shift) | no sign-off run yet |
-| Hold at FF | +4.2 ps | no sign-off run yet |
-| Equivalence with the patched netlist, RTL match, gate-level simulation (ten runs, four starts, both netlists) | pass | - |
-| Bench, coverage, mutants of the patched design | pass; 99.3% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught | same RTL |
-| No 1.0 cell moved (cells_moved at most 0) | 0 | - |
-| Cells added, removed, nets routed again (at most 1,014, 507, 2,028) | 512, 71, 1,027 | - |
-| Routing, DRC, LVS | fail: corner-spacing and end-of-line markers, 106 DRC markers, 32 shorts, all at 1.0 wires held by the ECO's routing | - |
-| Slew and capacitance | fail: 173 pins over on one reused decode net of 72 pins | - |
-| IR drop, power, die | 0.81%, 91.4 mW, 44,433 um2 | - |
-| Quiet step at most 340 cycles | 324 | same RTL |
+| core_clk 900 MHz at SS with 5% OCV, sign-off parasitics | +10.9 ps (func), +33.9 ps (shift) | +2.0 ps (func), +87.0 ps (shift) |
+| Hold at FF, every mode | +0.9 ps | +4.9 ps |
+| core_clk and cfg_clk balanced (at most 10 ps apart) | -4.5 / +3.3 / +8.9 ps at SS / TT / FF | -0.0 / +2.5 / +1.3 ps |
+| Slew, capacitance, port buffers | pass; worst slew 283.8 ps at SS against 320 | pass; worst slew 315.6 ps at SS |
+| Clocks (skew, clock pin slew, port skew) | pass; skew 59.4 ps, clock pin slew 34.1 ps | pass; skew 49.8 ps, clock pin slew 43.1 ps |
+| Quiet step at most 340 cycles; pass at most 330 | 324; 321 | same RTL |
+| Bench, coverage, mutants of the patched design | pass; 99.26% lines, 98.27% branches; 96.7% and 80% of mutants caught | same RTL |
+| Equivalence with the patched netlist, RTL match, gate-level simulation | pass | pass |
+| No 1.0 cell moved; [frozen] ports, pin order, outline, placement | pass: 0 moved, 540 added, the 71 listed removed, 2 resized | pass: 0 moved, 553 added, the 71 listed removed, 48 resized (the balance stage's swaps) |
+| Cells added, removed (at most 1,014, 507) | 540, 71 | 553 (17 of them scan data buffers), 71 |
+| Nets routed again (at most 2,028) | 69,135: open (`signoff/pending`), since the stage routes every signal net again | 78,583: open, as for the base |
+| Routing, DRC, LVS | pass: 0 router violations, opens and shorts; 0 DRC violations in the deck's default draw of 90 of 450 windows; LVS traced to the cells' pins | pass, as for the base |
+| IR drop at most 3% per rail; power | 0.82% (5.76 mV); 91.4 mW | 1.07% (7.52 mV); 91.8 mW |
+| Die area (at most 44,440 um2; refit also 40,910 um2) | 44,433 um2 | 40,904 um2 |
+| Utilization within 2.5 points of 50% (refit 55.5%) | 49.9% | 55.6% |
+| SLVT at most 28% of cells | 4.3% of 129,967 | 4.3% of 130,379 |
+| Own checks: scan shift, four-state, SRAM hold, full sweeps | pass (chain 4 now 2,524 flops, chain 6 536) | pass, the base's eight chains |
+| Views read back, Liberty model against the block's timing | pass; within 0.44 ps of 2,474 port figures | pass; within 0.48 ps |
 
-### Release 1.1, development run R16
+Both columns come from `make signoff-design` runs in the working copy; the slack, IR and power figures of the base are those of its sign-off run with `--record` on the same database. `make overrun-compared` on the two ECO databases passed: the refit's frozen-only run against the base's ECO (ports, logic and pin order, 3 of 3), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must (the pin comparison's five findings, the base at the refit's utilization target, and the refit stitched by its own locations with 67 logic changes).
 
-R16 continued R15 on R14's databases (`runs/r16_overrun_eco.rst`). Routing only the changed nets did not converge in either revision, and the base's ECO was then routed by the fallback, every signal net again, from the base's edited database of R15's last run (edit scripts of commit 11893c8) with the fallback's `flow/eco_full_route.tcl`, followed by the balance and final stages. That database went through a sign-off run of the layout and timing groups only (`signoff run ... --only lock,frozen,placement,routing,drc,lvs,corners,parasitics,slack,clocks,electrical,goals`): `SIGNOFF FAIL kokopu_srs_overrun (not signed off): 10 passed; failed: electrical, goals`. The bench, equivalence, power and IR groups were not run on it, and the refit was not routed to the end.
-
-| Target | Base ECO, R16 (full reroute, partial sign-off run) | Refit ECO, R16N |
-| --- | --- | --- |
-| core_clk 900 MHz at SS, sign-off parasitics | +22.0 ps (func), +43.5 ps (shift) | not routed to the end |
-| Hold at FF | +4.6 ps | - |
-| Routing, DRC, LVS | pass: 0 violations, 0 opens, 0 shorts; 0 DRC violations in the 90 of the die's 450 windows that the deck's default draw ran on; LVS traced to the cells' pins | - |
-| No 1.0 cell moved, [frozen] ports, pin order, outline, placement | pass: 0 cells moved, 540 added, 71 removed (the listed ones), 3 resized | - |
-| Nets routed again (at most 2,028) | 69,274: open, listed in `signoff/pending`, since the fallback routes every signal net | - |
-| Slew and capacitance | 0 pins over at every corner and mode; worst slew 316.7 ps at SS against 320 (`eco_273/B`) | - |
-| Port buffers | fail: a new AND3 read the `step_in_valid` port net beside its buffer. The ECO stage now takes the buffer's output for a port. On that corrected edit, routed and finished the same way (R16b, `--only lock,frozen,slack,electrical`), port_buffers, frozen and slack pass (setup +24.9 / +31.8 ps at SS, hold +1.2 ps at FF), but 9 new-cell pins are over the slew limit at SS (worst 324.3 ps against 320): open | - |
-| Clocks | pass: skew 55.3 ps, clock pin slew 34.1 ps, port skew within limits | - |
+Earlier runs of release 1.1: R15 (`runs/r15_overrun_eco.rst`) made the first ECOs, whose sign-off failed routing, DRC, LVS, slew and the frozen list at 1.0 wires held by the ECO's incremental routing; R16 (`runs/r16_overrun_eco.rst`) set the incremental routing aside after keep-outs and rounds did not converge, and first routed the base's ECO in full.
 
 ### Outlines
 
