@@ -53,7 +53,7 @@ Open items
 - Time of the release run: with the fallback, each ECO adds a full detailed route (44 minutes at eight threads in R17) under the lock that serializes detailed routing. With the 1.0 sign-off runs left out when the checksums match, the estimate from R14's and R17's stage times is about 6 h 10 min at R14's 14 routing threads, against the six hours that it may take (design review, case 25); it has not been measured. Two full reroutes side by side do not fit in memory: the router's stubborn-tiles passes reached 30.8 GB in R17.
 - Margins are thin in both ECO databases: hold +0.9 ps at FF in the base, setup +2.0 ps at SS in the refit (a lane 1 multiply-add path that the full reroute moved; the balance stage took it from -14.1 ps by 40 SLVT swaps). Each full reroute gives the 1.0 paths new wires, so these figures move from run to run.
 - The shift-mode setup at SS fell from +17.0 ps to +7.9 ps in the base's first ECO on a 1.0 reset path, and came back to +43.5 ps once every net was routed again (R16); the cause was not traced.
-- CI runs two bench groups now and took 1,640 s on a clean clone of commit 323bddc (beside a detailed route of eight threads; 1,472 s on d1ce2fa), against the aim of 20 minutes.
+- CI runs two bench groups now and took 1,241 s on a clean clone of commit ea3008f with no other run on the machine (1,640 s on 323bddc beside a detailed route), against the aim of 20 minutes.
 - The patched bench cannot show that the step count does not wrap at 17 bits, which needs a step of at least 131,072 cycles (testbench note). Mutant draws with other seeds (1 and 2) missed the 85% bar on 1.0 logic, and one mutant of the new logic (the count register without reset) cannot be seen at any port.
 - The items of release 1.0 below stay open.
 

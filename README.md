@@ -125,7 +125,7 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 1.1's patched design side by side, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. CI took 1,640 s (27.3 minutes) on a clean clone of commit 323bddc with an empty HOME, beside a detailed route of eight threads, against 1,472 s on a clean clone of d1ce2fa and 1,443 s at the stop before release 1.1's bench joined it; most of it is a single-threaded repair inside global placement. |
+| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 1.1's patched design side by side, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. CI took 1,241 s (20.7 minutes) on a clean clone of commit ea3008f with an empty HOME and no other run on the machine, against 1,640 s on 323bddc beside a detailed route of eight threads; most of it is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
 | `make signoff` | Release 1.1 from a clean checkout: the patched sources, both revisions' 1.0 stages to GDS, a SHA-256 comparison of their final databases with release 1.0's (`runs/release_1.0.sha256`; a revision that differs is signed off again at 1.0), both ECOs (by default routing every signal net again, `ECO_ROUTE=full`; `ECO_ROUTE=changed` routes only the changed nets, which has not converged) with their balance stage, views, ECO reports, whole `signoff run` and the project's own checks, then the refit's frozen-only logic check against the base's ECO, the pin comparison of the two ECO databases against `doc/pin_comparison.rst`, and the broken copies. Detailed routing and the sign-off runs take one lock in turn. It has not run yet. |
 | `make signoff-1.0` | Release 1.0's two-revision run, as R14 ran it (17,119 s). `make signoff-design DESIGN=...` does one revision. |
