@@ -25,12 +25,16 @@ $(eval $(call key_rule,4_clock_reports,$(CLOCK_REPORT_INPUTS)))
 CORNERS = SS TT FF
 
 # MEMORY
-# Detailed routing (the route and ECO stages) peaked at 27 GB at eight threads (R10), and the
+# Detailed routing peaked at 27 GB at eight threads (R10) and at 25 to 35 GB at 14 (R14), and the
 # refit's detailed route was stopped by the machine's memory guard at 27 GB beside a whole sign-off
-# run at -j 4 (R10N), on a machine of 47 GB. Those steps therefore take one lock in turn, shared
-# by both revisions' build folders, and the two revisions' other stages overlap them.
+# run at -j 4 (R10N), on a machine of 47 GB. Each detailed route and each whole sign-off run
+# therefore takes one lock in turn, shared by both revisions' build folders. A route or ECO stage
+# takes it for its detailed_route only (flow/heavy_lock.tcl), so that its global routing, repair
+# and extraction, about 5 GB, overlap the other revision's route. Every wait, take and free of the
+# lock is logged in $(HEAVY_LOCK).log with its time (flow/heavy.sh).
 HEAVY_LOCK ?= $(dir $(B)).heavy.lock
-HEAVY = flock $(HEAVY_LOCK)
+HEAVY = HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(DESIGN) $(1)" flow/heavy.sh
+DRT_LOCKED = env HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(DESIGN) $(1)" STAGE_SCRIPT=$(2) $(OPENROAD) flow/heavy_lock.tcl
 SIGNOFF_JOBS ?= 8
 
 # STAGES
@@ -49,7 +53,7 @@ $(B)/reports/4_clocks.done: $(B)/4_clock_reports.key
 
 route: $(B)/5_route.odb
 $(B)/5_route.odb: $(B)/5_route.key
-	$(HEAVY) $(call TIME,5_route) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	$(call TIME,5_route) $(call DRT_LOCKED,route,flow/route.tcl) > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 	@grep -E 'Total overflow|^worst slack|^tns|^route:' $(LOGS)/5_route.log | tail -8
 
 final: $(B)/6_final.odb
@@ -80,10 +84,10 @@ final-clock-reports: views
 
 # The ECO stage: repairs on the routed database with extracted parasitics, routed incrementally.
 # A functional ECO on a released database gives its own inputs and command (overrun.mk).
-ECO_STAGE ?= $(OPENROAD) flow/eco.tcl
+ECO_STAGE ?= $(call DRT_LOCKED,eco,flow/eco.tcl)
 eco: $(B)/5_eco.odb
 $(B)/5_eco.odb: $(B)/5_eco.key
-	$(HEAVY) $(call TIME,5_eco) $(ECO_STAGE) > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
+	$(call TIME,5_eco) $(ECO_STAGE) > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
 	@grep -E '^eco:|^worst slack|^tns' $(LOGS)/5_eco.log
 
 # Swaps on the routed database that balance core_clk against cfg_clk, with no new wires
@@ -229,16 +233,21 @@ backend-checks-bad:
 	exit $$status
 
 # SIGN-OFF
-# One revision: every stage to GDS and the views, then the sign-off command, the five worst setup
-# and hold paths of its reports by unit, and the project's own checks. Every check runs, and any
-# failure fails the target.
+# One revision: every stage to GDS, then the sign-off command, which reads the synthesized
+# netlist, the final database and the GDS only. The views, reports and the project's own checks
+# run beside it, since they read the same final database and write only their own files (they
+# took 38 minutes after the sign-off run in R17bN). The five worst setup and hold paths of its
+# reports by unit follow it. Every check runs, and any failure fails the target.
 SIGNOFF_STAGES ?= final views final-clock-reports congestion-map
-signoff-design: $(SIGNOFF_STAGES)
+signoff-design: final
 	@status=0; \
-	$(HEAVY) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	$(call HEAVY,signoff) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 & \
+	signoff_run=$$!; \
+	$(MAKE) --no-print-directory $(SIGNOFF_STAGES) || status=1; \
+	$(MAKE) --no-print-directory backend-checks || status=1; \
+	wait $$signoff_run || status=1; \
 	tail -n 1 $(LOGS)/signoff.log; \
 	$(PYTHON) flow/worst_paths.py build/signoff/$(DESIGN) > $(B)/reports/worst_paths.rst || status=1; \
-	$(MAKE) --no-print-directory backend-checks || status=1; \
 	exit $$status
 
 # BOTH REVISIONS

@@ -5,6 +5,12 @@ set -euo pipefail
 start=${START_BUILD:?the 1.0 build folder}
 build=${BUILD_DIR:?the ECO build folder}
 openroad=${OPENROAD:-openroad -no_init -exit}
+# Detailed routing takes the heavy lock (HEAVY_LOCK) for its own length only; the edit, placement
+# and global routing run outside it (flow/heavy_lock.tcl).
+routed() {
+  env STAGE_SCRIPT="$1" HEAVY_LOCK="${HEAVY_LOCK:?the heavy lock}" HEAVY_NAME="${HEAVY_NAME:-eco}" \
+    $openroad flow/heavy_lock.tcl
+}
 
 python3 flow/eco_netlist.py "$start/1_synth.v" "$build/1_synth.v" "$build/eco_changes.tcl" \
   --present "$start/6_final.v" \
@@ -14,7 +20,8 @@ START_DB=$start/6_final.odb ECO_CHANGES=$build/eco_changes.tcl $openroad flow/ec
 
 # The fallback (ECO_ROUTE=full): every signal net is routed again, and nets_rerouted counts them.
 if [ "${ECO_ROUTE:-changed}" = full ]; then
-  exec $openroad flow/eco_full_route.tcl
+  routed flow/eco_full_route.tcl
+  exit $?
 fi
 
 # Rounds of routing in the scratch session and checks of the spliced database. The first
@@ -32,7 +39,7 @@ for round in 1 2 3 4 5 6 7 8 9 10; do
   [ $round = 1 ] && iterations=8
   echo "eco_overrun: round $round"
   status=0
-  ROUTE_ITERATIONS=$iterations $openroad flow/eco_route.tcl || status=$?
+  ROUTE_ITERATIONS=$iterations routed flow/eco_route.tcl || status=$?
   if [ $status = 0 ]; then
     $openroad flow/eco_splice.tcl || status=$?
     [ $status = 0 ] && exit 0

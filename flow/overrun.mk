@@ -16,7 +16,8 @@ ECO_INPUTS = $(START_BUILD)/6_final.odb $(START_BUILD)/1_synth.v $(START_BUILD)/
 # did not converge in R15 and R16, so release 1.1 takes the fallback, which routes every signal
 # net again (full) and leaves the nets_rerouted goal open (signoff/pending).
 ECO_ROUTE ?= full
-ECO_STAGE = env START_BUILD=$(START_BUILD) SCAN_LIST=$(OVERRUN_LIST) ECO_ROUTE=$(ECO_ROUTE) bash flow/eco_overrun.sh
+ECO_STAGE = env START_BUILD=$(START_BUILD) SCAN_LIST=$(OVERRUN_LIST) ECO_ROUTE=$(ECO_ROUTE) \
+  HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(DESIGN) eco" bash flow/eco_overrun.sh
 SIGNOFF_STAGES = final views final-clock-reports eco-reports
 BACKEND_CHECKS = check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair full-sweeps
 endif
@@ -36,7 +37,7 @@ $(B)/eco_route.mode: FORCE
 	@echo $(ECO_ROUTE) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-.PHONY: overrun-source overrun-base overrun-north overrun-compared ci-overrun-bench release-checksums \
+.PHONY: signoff overrun-source overrun-base overrun-north overrun-compared overrun-compared-when-final ci-overrun-bench release-checksums \
         scan-insertion-bad eco-reports
 
 # ECO REPORTS
@@ -71,6 +72,9 @@ ci-overrun-bench: overrun-source
 # ONE REVISION
 # The 1.0 stages, the proof that their final database is release 1.0's, then the ECO and its
 # sign-off. A 1.0 database that differs from release 1.0's gets its own 1.0 sign-off run first.
+# The 1.0 views, which only the ECO's slack reports read (the "before" side), are built after the
+# ECO's final stage, while the other revision's detailed route holds the lock; before, they held
+# up the ECO by about 11 minutes.
 RELEASE_SUMS := runs/release_1.0.sha256
 release-checksums:
 	@sha256sum $(BASE_BUILD)/6_final.odb $(NORTH_BUILD)/6_final.odb
@@ -79,7 +83,7 @@ overrun-base:
 	@status=0; \
 	$(BASE_MAKE) $(BASE_BUILD)/3_place.odb || status=1; \
 	echo $$status > $(BASE_BUILD).placed; \
-	[ $$status = 0 ] && $(BASE_MAKE) final views || status=1; \
+	[ $$status = 0 ] && $(BASE_MAKE) final || status=1; \
 	echo $$status > $(BASE_BUILD).stages; \
 	if [ $$status = 0 ]; then \
 	  if grep " $(BASE_BUILD)/6_final.odb$$" $(RELEASE_SUMS) | sha256sum --check --strict; then \
@@ -89,15 +93,18 @@ overrun-base:
 	    $(BASE_MAKE) signoff-design || status=1; \
 	  fi; \
 	fi; \
+	[ $$status = 0 ] && $(BASE_OVERRUN_MAKE) final || status=1; \
+	echo $$status > $(BASE_OVERRUN).final; \
+	[ $$status = 0 ] && $(BASE_MAKE) views || status=1; \
 	[ $$status = 0 ] && $(BASE_OVERRUN_MAKE) signoff-design || status=1; \
 	exit $$status
 
 overrun-north:
-	$(NORTH_MAKE) $(NORTH_BUILD)/2_floorplan.odb
-	@until [ -f $(BASE_BUILD).placed ]; do sleep 30; done; \
-	[ "$$(cat $(BASE_BUILD).placed)" = 0 ] || { echo "overrun-north: the base's placement failed"; exit 1; }
 	@status=0; \
-	$(NORTH_MAKE) final views || status=1; \
+	$(NORTH_MAKE) $(NORTH_BUILD)/2_floorplan.odb || status=1; \
+	until [ -f $(BASE_BUILD).placed ]; do sleep 30; done; \
+	[ "$$(cat $(BASE_BUILD).placed)" = 0 ] || { echo "overrun-north: the base's placement failed"; status=1; }; \
+	[ $$status = 0 ] && $(NORTH_MAKE) final || status=1; \
 	if [ $$status = 0 ]; then \
 	  if grep " $(NORTH_BUILD)/6_final.odb$$" $(RELEASE_SUMS) | sha256sum --check --strict; then \
 	    echo "overrun-north: the 1.0 final database is release 1.0's"; \
@@ -107,6 +114,9 @@ overrun-north:
 	    $(NORTH_MAKE) signoff-design || status=1; \
 	  fi; \
 	fi; \
+	[ $$status = 0 ] && $(NORTH_OVERRUN_MAKE) final || status=1; \
+	echo $$status > $(NORTH_OVERRUN).final; \
+	[ $$status = 0 ] && $(NORTH_MAKE) views || status=1; \
 	[ $$status = 0 ] && $(NORTH_OVERRUN_MAKE) signoff-design || status=1; \
 	exit $$status
 
@@ -117,7 +127,7 @@ overrun-north:
 # locations must fail the logic check.
 overrun-compared:
 	@status=0; \
-	$(HEAVY) $(SIGNOFF) run signoff/kokopu_srs_north_overrun_logic.toml --only frozen \
+	$(SIGNOFF) run signoff/kokopu_srs_north_overrun_logic.toml --only frozen \
 	  > $(NORTH_OVERRUN)/logs/frozen_logic.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(NORTH_OVERRUN)/logs/frozen_logic.log || status=1; \
 	grep -q '^SIGNOFF PARTIAL' $(NORTH_OVERRUN)/logs/frozen_logic.log || status=1; \
@@ -151,10 +161,18 @@ scan-insertion-bad:
 	  && echo "scan-insertion-bad: failed as expected" \
 	  || { echo "scan-insertion-bad: the logic check passed a refit stitched by its own locations"; exit 1; }
 
+# The comparison of the two ECO databases needs only their final databases, so it runs beside the
+# sign-off runs, once both revisions' ECO finals are written (or have failed). Its frozen-only run
+# reads two databases and takes no lock.
+overrun-compared-when-final:
+	@until [ -f $(BASE_OVERRUN).final ] && [ -f $(NORTH_OVERRUN).final ]; do sleep 30; done; \
+	if [ "$$(cat $(BASE_OVERRUN).final)" != 0 ] || [ "$$(cat $(NORTH_OVERRUN).final)" != 0 ]; then \
+	  echo "overrun-compared: not run, since an ECO final database is missing"; exit 1; fi
+	$(MAKE) --no-print-directory overrun-compared
+
 signoff:
-	@rm -f $(BASE_BUILD).stages $(BASE_BUILD).placed
+	@rm -f $(BASE_BUILD).stages $(BASE_BUILD).placed $(BASE_OVERRUN).final $(NORTH_OVERRUN).final
 	@status=0; \
 	$(MAKE) --no-print-directory overrun-source || exit 1; \
-	$(MAKE) --no-print-directory --jobs=2 --output-sync=line overrun-base overrun-north || status=1; \
-	$(MAKE) --no-print-directory overrun-compared || status=1; \
+	$(MAKE) --no-print-directory --jobs=3 --output-sync=line overrun-base overrun-north overrun-compared-when-final || status=1; \
 	exit $$status
