@@ -116,7 +116,7 @@ The faults below were found in the plan before design work, by working concrete 
      - Each revision's ECO stitches its new scan flops into the chains at the nearest point of its own placement, so the refit's new flops and those after them get other scan inputs than the base's, and the refit's logic check against the base fails as R12N's did with 14,936 scan inputs.
      - high
      - The insertion points are chosen once by flop name on the base's ECO database (``eco/overrun/scan_insertion.txt``), and the refit's ECO applies the same list.
-     - The refit's ECO database against the base's, a frozen-only run of ``signoff/kokopu_srs_north_overrun_logic.toml`` in ``make signoff``, and ``make scan-insertion-bad``, where the refit edited with insertion points of its own choosing must fail that check. R15: the refit's edited ECO netlist (placed, not yet routed) against the base's first ECO database passed frozen ports, logic and pin order (3 of 3). The refit edited with insertion points of its own choosing, all 41 other than the base's, failed it with 67 logic changes. R17: on the routed ECO databases (base R17, refit R17bN) the frozen-only run passed ports, logic and pin order (3 of 3), and the refit stitched by its own locations failed it again. Since the list names registers and not places, a new register of the refit can stand far from the register it follows; R17N's first edit broke the slew limit on three scan enable leaves and one scan data link that way, so each new register now takes the nearest enable leaf of the same source and polarity, and a data link more than 20 um long gets a buffer beside its 1.0 driver (R17 record).
+     - The refit's ECO database against the base's, a frozen-only run of ``signoff/kokopu_srs_north_overrun_logic.toml`` in ``make signoff``, and ``make scan-insertion-bad``, where the refit edited with insertion points of its own choosing must fail that check. R15: the refit's edited ECO netlist (placed, not yet routed) against the base's first ECO database passed frozen ports, logic and pin order (3 of 3). The refit edited with insertion points of its own choosing, all 41 other than the base's, failed it with 67 logic changes. R17: on the routed ECO databases (base R17, refit R17bN) the frozen-only run passed ports, logic and pin order (3 of 3), and the refit stitched by its own locations failed it again. Since the list names registers and not places, a new register of the refit can stand far from the register it follows; R17N's first edit broke the slew limit on three scan enable leaves and one scan data link that way, so each new register now takes the nearest enable leaf of the same source and polarity, and a data link more than 20 um long gets a buffer beside its 1.0 driver (R17 record). R18, the release run: the frozen-only run passed again on the two ECO databases (3 of 3), and the refit stitched by its own locations failed it with 67 logic changes.
    * - 22
      - The nearest clock leaf of a new register can be a gated one: a deadline counter on the evaluator's leaf stops during solve passes, and a header or OVERRUN flop on a lane's leaf is not clocked at the commit, so the flag never sets.
      - high
@@ -126,14 +126,14 @@ The faults below were found in the plan before design work, by working concrete 
      - The new scan flops add pins to nets on which earlier incremental routing stopped with DRT-1231. A full reroute as the fallback gives every signal net new wires, defeats any ceiling on nets routed again and undoes the balance stage of the start database.
      - high
      - Only the nets whose pins changed are routed, in a scratch session that holds every other net as special wiring. Held nets that block a new pin are released for the next round, and the routes are copied back into the edited database.
-     - The nets_rerouted goal of both ECO configurations (at most 2,028). R15: the base's first ECO routed 1,027 nets again against the goal of 2,028, but its sign-off failed routing, DRC and LVS at held 1.0 wires. The causes and the rounds that followed are in the R15 record. R16: the router does not judge a held net's convex corners and line ends (corner spacing and end-of-line keep-out); keep-outs at the check's markers and rounds that route only the named nets on the spliced database did not converge either (base: 7 rounds, last 43 violations at the 21st iteration; refit: 5 rounds, 1 violation left), so the fourth attempt is set aside and the stage's fallback, ``ECO_ROUTE=full``, routes every signal net (R16 record). R17: a fifth attempt routed the changed nets in the edited database itself and removed the wires of each net that DRT-1231 named, as the tool notes advise; five tries stopped at five different 1.0 pins in the first three iterations (R17 record). The full reroute gave 0 router violations on both revisions, and nets_rerouted came to 69,135 (base) and 78,583 (refit) against 2,028; open.
+     - The nets_rerouted goal of both ECO configurations (at most 2,028). R15: the base's first ECO routed 1,027 nets again against the goal of 2,028, but its sign-off failed routing, DRC and LVS at held 1.0 wires. The causes and the rounds that followed are in the R15 record. R16: the router does not judge a held net's convex corners and line ends (corner spacing and end-of-line keep-out); keep-outs at the check's markers and rounds that route only the named nets on the spliced database did not converge either (base: 7 rounds, last 43 violations at the 21st iteration; refit: 5 rounds, 1 violation left), so the fourth attempt is set aside and the stage's fallback, ``ECO_ROUTE=full``, routes every signal net (R16 record). R17: a fifth attempt routed the changed nets in the edited database itself and removed the wires of each net that DRT-1231 named, as the tool notes advise; five tries stopped at five different 1.0 pins in the first three iterations (R17 record). The full reroute gave 0 router violations on both revisions, and nets_rerouted came to 69,135 (base) and 78,583 (refit) against 2,028 in R17, and to 69,011 and 78,583 in the release run R18; open.
    * - 24
      - A new register adds a load to a 1.0 clock leaf, whose routing changes and moves the clock at every register on it by a few ps against +4.7 and +2.7 ps of hold, and the data paths into those registers are untouched nets that the ECO cannot repair.
      - medium
      - 1.0 cells change only by swaps to same-footprint twins of another threshold voltage, and the balance stage's clock-pair, hold and setup passes run over all paths after the ECO's routing.
-     - The ECO configurations' slack and clock checks and ``make clock-pair`` on both ECO databases, with the cells_moved goal at 0, and the slack of the touched registers before and after (``make eco-reports``). R15, base's first ECO: cells_moved 0, slack passed at every corner (hold +4.2 ps at FF), and the hold of the 125 registers on the changed clock leaves moved by 0.4 ps at most. R17, base: cells_moved 0, hold +0.9 ps at FF, the clock pair at -4.5 / +3.3 / +8.9 ps at SS / TT / FF, and the worst hold of the 131 registers on changed clock leaves 13.7 ps before and 13.4 ps after at FF. R17bN, refit: cells_moved 0, hold +4.9 ps at FF, the clock pair at -0.0 / +2.5 / +1.3 ps, and the worst hold of the 138 registers on changed clock leaves 22.0 ps before and 17.8 ps after at FF. Both pass; the base's hold margin at FF is under 1 ps, and the refit's setup margin at SS 2.0 ps.
+     - The ECO configurations' slack and clock checks and ``make clock-pair`` on both ECO databases, with the cells_moved goal at 0, and the slack of the touched registers before and after (``make eco-reports``). R15, base's first ECO: cells_moved 0, slack passed at every corner (hold +4.2 ps at FF), and the hold of the 125 registers on the changed clock leaves moved by 0.4 ps at most. R17, base: cells_moved 0, hold +0.9 ps at FF, the clock pair at -4.5 / +3.3 / +8.9 ps at SS / TT / FF, and the worst hold of the 131 registers on changed clock leaves 13.7 ps before and 13.4 ps after at FF. R17bN, refit: cells_moved 0, hold +4.9 ps at FF, the clock pair at -0.0 / +2.5 / +1.3 ps, and the worst hold of the 138 registers on changed clock leaves 22.0 ps before and 17.8 ps after at FF. R18, the release run: base cells_moved 0, hold +4.5 ps at FF, the clock pair at -3.5 / +2.6 / +7.1 ps, the worst hold of its 131 registers on changed clock leaves 13.7 ps before and 14.7 ps after at FF; the refit's ECO database is R17bN's, byte for byte. Both pass; the margins are thin (base setup +4.4 ps and hold +4.5 ps, refit setup +2.0 ps).
    * - 25
      - With two ECOs, two more sign-off runs and a frozen-only check, one ``make signoff`` of both revisions comes to about 7 hours, nearly 8 on a full-reroute fallback, beyond a working session.
      - medium
-     - The 1.0 sign-off runs move to ``make signoff-1.0``, and ``make signoff`` checks by checksum that the 1.0 final databases it rebuilt are release 1.0's (and signs off a revision again if not). The ECO routes only the changed nets, and the refit's relation to the base runs as a frozen-only check.
-     - One ``make signoff`` from a clean checkout with its stage times and the lock's busy periods: open, the release run of 1.1 has not run yet. From R14's times (the 1.0 stages ended their last detailed route 3 h 37 min after the start) and R17's (a full reroute of an ECO took 44 minutes at eight threads, a whole sign-off run 34 to 36 minutes), with the 1.0 sign-off runs left out by the checksum and the two ECO routes and two sign-off runs taking the lock in turn, the estimate is about 6 h 10 min at R14's 14 routing threads.
+     - The 1.0 sign-off runs move to ``make signoff-1.0``, and ``make signoff`` checks by checksum that the 1.0 final databases it rebuilt are release 1.0's (and signs off a revision again if not). The ECO routes only the changed nets, and the refit's relation to the base runs as a frozen-only check. Since the ECO's routing fell back to a full reroute, the lock that keeps two detailed routes apart for memory is taken by ``detailed_route`` alone (not by the global routing, repair and extraction around it), each revision's sign-off run starts at its GDS with the views, reports and own checks beside it, the 1.0 views follow the ECO, and the comparison of the two ECO databases runs beside the sign-off runs.
+     - One ``make signoff`` from a clean checkout with its stage times and the lock's busy periods. R17's stage times gave an estimate of about 6 h 10 min with the lock as it was. R18, the release run on a clean clone of commit 44d4981: 18,862 s (5 h 14 min) at 14 routing threads, both 1.0 final databases release 1.0's by SHA-256 (no 1.0 sign-off run), and the lock busy without a gap from 54 minutes after the start to the end with six detailed routes (24 to 38 minutes each) and two sign-off runs (36 and 37 min); stage times and lock periods in the R18 record.

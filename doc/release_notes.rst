@@ -1,10 +1,10 @@
 Kokopu-SRS release notes
 ========================
 
-Release 1.1 (not yet released)
--------------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds the step deadline (interface note, sections Step deadline and Changes from release 1.0) to both revisions' release 1.0 layouts as an ECO. Its sources, the ECO stage, its sign-off configurations and the release flow are in this repository. Routing only the changed nets did not converge, and the ECO stage now routes every signal net again (below). In the development runs R17 and R17bN both revisions' ECOs pass every sign-off check but the nets_rerouted goal, which stays open (``SIGNOFF OPEN``). The release run, one ``make signoff`` from a clean checkout that rebuilds both 1.0 revisions, makes both ECOs and signs them off, has not run yet. Until it has, release 1.1 is not signed off, and the views of release 1.0 stay the ones to use.
+Release 1.1 adds the step deadline (interface note, sections Step deadline and Changes from release 1.0) to both revisions' release 1.0 layouts as an ECO. Its sources, the ECO stage, its sign-off configurations and the release flow are in this repository. Its release run R18, one ``make signoff`` on a clean clone of commit 44d4981 with an empty build folder (``runs/r18_release_run.rst``), rebuilt both 1.0 revisions byte for byte, made both ECOs and signed them off. Both ECOs pass every sign-off check and every project check; one goal, nets_rerouted, stays open, since the ECO stage routes every signal net again (below), so the sign-off command's verdicts are ``SIGNOFF OPEN`` and not ``SIGNOFF PASS``. The release goes on with that goal in ``signoff/pending``, and the 1.1 views of each revision, from ``make views`` on its ECO database, replace its 1.0 views one for one.
 
 What 1.1 changes
 ~~~~~~~~~~~~~~~~
@@ -13,6 +13,18 @@ What 1.1 changes
 - The patched bench adds the run overrun and passes every run of release 1.0 with the new ID. CI runs the patched design's bench, coverage and mutants beside release 1.0's.
 - The ECO stage (``flow/eco_overrun.sh`` and the scripts it calls) changes each revision's 1.0 final database by new cells and changed connections only, moves no 1.0 cell, and routes every signal net again (``ECO_ROUTE=full``, the fallback of the specification, section Release 1.1). Routing only the changed nets (``ECO_ROUTE=changed``) stays in the stage but did not converge (records R15 and R16).
 - ``make signoff`` now builds release 1.1. It rebuilds the 1.0 stages of both revisions, compares their final databases with release 1.0's by SHA-256 (``runs/release_1.0.sha256``, signing a revision off again if they differ), makes both ECOs and signs them off. Release 1.0's own two-revision run is ``make signoff-1.0``.
+
+- ``make signoff`` takes the lock for each detailed route and each whole sign-off run only, and runs the views, reports, own checks and the comparison of the two ECO databases beside the sign-off runs (``flow/heavy_lock.tcl``, ``flow/heavy.sh``).
+
+Figures of the release run R18
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R18 (``runs/r18_release_run.rst``) took 18,862 s (5 h 14 min), exit status 0. Both 1.0 final databases had release 1.0's SHA-256, so neither was signed off again at 1.0.
+
+- Base: ``SIGNOFF OPEN kokopu_srs_overrun (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record``. Setup +4.4 ps (func) and +13.3 ps (shift) at SS, hold +4.5 ps at FF, 0 pins over the slew limit (worst 282.8 ps), skew 56.4 ps, 0 router and DRC violations, LVS, equivalence, bench, coverage and mutants pass; 540 cells added, 71 removed, 0 moved, 4 resized; nets_rerouted 69,011 against 2,028 (open). IR drop 0.82% at 91.4 mW. Every project check passed: utilization 49.9%, SLVT 4.3%, the clock pair at -3.5 / +2.6 / +7.1 ps at SS / TT / FF, scan shift, four-state, SRAM hold, full sweeps, and the views read back within 0.44 ps.
+- Refit: ``SIGNOFF OPEN kokopu_srs_north_overrun (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record``. Its ECO and final databases are byte for byte those of the development run R17bN, and so are its figures: setup +2.0 ps (func) and +87.0 ps (shift) at SS, hold +4.9 ps at FF, 0 pins over the slew limit (worst 315.6 ps), 553 cells added (17 of them scan data buffers), 71 removed, 0 moved, 48 resized; nets_rerouted 78,583 (open); IR drop 1.07% at 91.8 mW. Every project check passed, utilization 55.6% against 55.5%, the clock pair at -0.0 / +2.5 / +1.3 ps, and the views read back within 0.48 ps.
+- ``lock`` was not applicable in the release run because its clone stood in a folder without the locked limits beside it; ``signoff run ... --only lock`` on the same commit in our working copy passed for both configurations.
+- The refit's frozen-only logic check against the base's ECO passed (ports, logic, pin order), the pin comparison of the two ECO databases gave release 1.0's table unchanged, and the broken copies failed as they must.
 
 Figures of the development run R15
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -48,11 +60,11 @@ R17 (``runs/r17_overrun_eco.rst``) ran ``make ... signoff-design`` for each revi
 Open items
 ~~~~~~~~~~
 
-- Neither revision of release 1.1 is signed off, and the release run has not run. The release run also has to show the stage times and the lock's busy periods of one ``make signoff`` against the six hours that it may take.
-- The ECO's routing: routing only the changed nets did not converge in the fourth attempt (records R15 and R16), nor in a fifth that removed the wires of the nets named by DRT-1231 one try at a time (record R17). The stage routes every signal net again, and the nets_rerouted goal (at most 2,028) stays open in ``signoff/pending`` with its figures (R17: 69,135 in the base, 78,583 in the refit).
-- Time of the release run: with the fallback, each ECO adds a full detailed route (44 minutes at eight threads in R17) under the lock that serializes detailed routing. With the 1.0 sign-off runs left out when the checksums match, the estimate from R14's and R17's stage times is about 6 h 10 min at R14's 14 routing threads, against the six hours that it may take (design review, case 25); it has not been measured. Two full reroutes side by side do not fit in memory: the router's stubborn-tiles passes reached 30.8 GB in R17.
-- Margins are thin in both ECO databases: hold +0.9 ps at FF in the base, setup +2.0 ps at SS in the refit (a lane 1 multiply-add path that the full reroute moved; the balance stage took it from -14.1 ps by 40 SLVT swaps). Each full reroute gives the 1.0 paths new wires, so these figures move from run to run.
-- The shift-mode setup at SS fell from +17.0 ps to +7.9 ps in the base's first ECO on a 1.0 reset path, and came back to +43.5 ps once every net was routed again (R16); the cause was not traced.
+- nets_rerouted (at most 2,028) stays open in ``signoff/pending`` for both ECOs: routing only the changed nets did not converge in the fourth attempt on this design (records R15 and R16) nor in a fifth that removed the wires of the nets named by DRT-1231 (record R17), so the ECO stage routes every signal net again (R18: 69,011 in the base, 78,583 in the refit).
+- Time of the release run: 18,862 s (5 h 14 min) in R18 on this machine, against about six hours. The lock's chain of six detailed routes and two sign-off runs ran without a gap from 54 minutes after the start to the end (R18 record). A slower machine of this kind, on which release 1.0's run took 5 h 32 min against R14's 4 h 45 min here, would need about 6 h 6 min.
+- Margins are thin in both ECO databases: the base's setup +4.4 ps at SS and hold +4.5 ps at FF, the refit's setup +2.0 ps at SS (a lane 1 multiply-add path that the full reroute moved; the balance stage took it from -14.1 ps by 40 SLVT swaps). Each full reroute gives the 1.0 paths new wires, so these figures move from run to run.
+- The shift-mode setup at SS of the 1.0 reset path from ``core_rst_n`` fell in the refit from +116.6 ps to +87.0 ps, because the ECO's split buffers for the new registers' reset doubled the load of a 1.0 inverter on that path (R18 record); it stays well above zero.
+- After the release run, on its two ECO databases, nine of the broken-input checks (``make check-slvt-bad scan-shift-bad sram-hold-bad clock-pair-bad views-bad`` with each ECO's make variables) each failed as expected on both; the floorplan's utilization case and the RTL's four-state case of ``make backend-checks-bad`` have no ECO form and were not run on them (they ran on R14's databases).
 - CI runs two bench groups now and took 1,241 s on a clean clone of commit ea3008f with no other run on the machine (1,640 s on 323bddc beside a detailed route), against the aim of 20 minutes.
 - The patched bench cannot show that the step count does not wrap at 17 bits, which needs a step of at least 131,072 cycles (testbench note). Mutant draws with other seeds (1 and 2) missed the 85% bar on 1.0 logic, and one mutant of the new logic (the count register without reset) cannot be seen at any port.
 - The items of release 1.0 below stay open.
@@ -78,6 +90,60 @@ Figures
 - Refit: ``SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``. Setup +3.9 ps at SS (func) and +116.6 ps (shift), hold +2.7 ps at FF, 0 pins over the slew limit, worst clock pin slew 39.4 ps, clock pair within 6.3 ps at every corner, IR drop 1.06%, 91.8 mW, die 40,904 um2, utilization 55.4%. [frozen] ports, logic and pin order pass against the base's final database of the same run.
 - The pin comparison of the two final databases passes for all 824 ports, and fails on a broken copy.
 - The Liberty models read back within 0.44 ps (base) and 0.54 ps (refit) of the block's own timing of the same 2,474 port figures at each corner.
+
+.. list-table:: Release 1.0, targets and results (R14 and R14N)
+   :header-rows: 1
+
+   * - Target
+     - Base, R14
+     - Refit, R14N
+   * - core_clk 900 MHz at SS with 5% OCV, after routing, sign-off parasitics
+     - +27.0 ps (func), +17.0 ps (shift)
+     - +3.9 ps (func), +116.6 ps (shift)
+   * - Hold at FF, every mode
+     - +4.7 ps (port ``step_in_data[26]``, both modes)
+     - +2.7 ps (``g_lane[3].u_lane.in_data[22]`` to ``g_lane[3].u_lane.source_bank[0]``, both modes)
+   * - cfg_clk (core_clk / 2) and fab_clk 1.0 GHz
+     - every path of both clocks within the figures above
+     - every path of both clocks within the figures above
+   * - core_clk and cfg_clk balanced (at most 10 ps apart at the registers)
+     - -7.3 / +1.4 / +7.3 ps at SS / TT / FF
+     - +5.0 / +6.3 / +4.9 ps at SS / TT / FF
+   * - Slew, capacitance, fanout
+     - 0 pins over at every corner in both modes; worst slew 306 ps at FF against 320; worst clock pin 39.9 ps against 60
+     - 0 pins over; worst clock pin 39.4 ps against 60
+   * - Quiet step at most 340 cycles
+     - 324 (workload); 338 worst case (16 sources on one node, R10's bench run)
+     - same RTL
+   * - Update pass or re-solve at most 330 cycles
+     - 321
+     - same RTL
+   * - About 50,000 cells
+     - 119,677 at synthesis (111,812 logic cells), 129,498 placed; open against the plan, see below
+     - same netlist; 129,897 placed
+   * - Die area at most 44,440 um2 (refit: also at most 40,910 um2)
+     - 44,433 um2 (297.054 x 149.580 um)
+     - 40,904 um2 (297.054 x 137.700 um)
+   * - Utilization: 50% (refit 55.5%) of the area free of macros and halos, within 2.5 points
+     - 49.8% (own definition, below)
+     - 55.4%
+   * - SLVT at most 28% of cells
+     - 4.2%
+     - 4.3%
+   * - Static IR drop at most 3% per rail
+     - 0.81% (5.65 mV) at the workload power of 91.4 mW, of which 60.5 mW is the macros' stated power
+     - 1.06% (7.42 mV) at 91.8 mW
+   * - Bench, coverage and mutants
+     - every run passes; 99.2% lines, 98.2% branches; 96.7% and 80% of mutants caught
+     - same RTL, same figures
+   * - Equivalence, RTL match, gate-level simulation, crossings
+     - all pass; the RTL match proves 16,372 of 16,384 registers, and 12 compare points of the probe buffer's beat counters and header rest on 20,000 random cycles (the tool's note: not a full proof)
+     - all pass; [frozen] ports, logic and pin order pass against the base's final database
+   * - DRC, LVS, routing
+     - pass: 0 router violations, 0 DRC violations on the deck's 258 rules, LVS traced to the cells' pins (ASAP7 has no LVS deck)
+     - pass: 0 router violations, 0 DRC violations
+
+The SRAMs have only a typical timing view, so every timing and power figure on a path through a macro is an estimate. The record figures of R14 and R14N are in ``runs/signoff.csv`` (``--record``).
 
 Changes since R13
 ~~~~~~~~~~~~~~~~~

@@ -362,3 +362,5 @@ We make the change as an ECO on each revision's 1.0 final database, not as a new
 - The balance stage of release 1.0 then runs over all paths, because the new loads on clock leaves move the clock at untouched registers. No 1.0 cell changes except by a swap to a twin of the same footprint.
 
 Each ECO has its own sign-off configuration with the locked limits, a frozen table whose start is that revision's 1.0 final database (ports, pin order, outline and placement kept), and goals on the change's size. No cell may move. An ECO of 507 cells adds at most twice as many (1,014, the repair's buffers included), removes at most as many (507), and routes at most four times as many nets again (2,028), since each new cell joins about two nets and the routing releases some neighbours. With the full reroute every signal net counts, so that goal is listed in ``signoff/pending`` with its figure. The refit's ECO keeps ports, logic and pin order against the base's ECO database, checked by a third configuration that runs the frozen check alone.
+
+One ``make signoff`` from a clean checkout builds release 1.1: both revisions' 1.0 stages side by side, a SHA-256 comparison of their final databases with release 1.0's (a revision that differs is signed off again at 1.0), both ECOs, their sign-off runs and the project's own checks, and the comparison of the two ECO databases. Two detailed routes, or a detailed route and a whole sign-off run, do not fit in the machine's memory together (25 to 35 GB for a route at 14 threads), so each detailed route and each whole sign-off run takes one lock in turn. Everything else, global routing, repair, extraction, the views, reports and own checks, runs outside it, beside the other revision's route or its own sign-off run. The run should end within about six hours on a machine of 15 cores and 47 GB.

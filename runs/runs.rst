@@ -247,9 +247,26 @@ Runs
      - 0
      - 0 (routing, DRC and LVS pass)
      - 17,211 (sign-off's cell area)
-
+   * - R18
+     - 44d4981
+     - release run of 1.1 (``make signoff`` on a clean clone, 18,862 s (5 h 14 min)): both 1.0 revisions rebuilt to release 1.0's databases, base ECO with the scripts of 6b3dc83, full reroute, balance, whole sign-off run with --record: SIGNOFF OPEN (27 passed; nets_rerouted 69,011 open; lock not applicable in the clone, passed in the working copy); every own check passed
+     - +4.4 ps (SS, sign-off); shift +13.3 ps
+     - 0
+     - +4.5 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,183 (sign-off's cell area)
+   * - R18N
+     - 44d4981
+     - the refit's part of R18: ECO and final databases byte for byte R17bN's; whole sign-off run with --record: SIGNOFF OPEN (27 passed; nets_rerouted 78,583 open; lock not applicable in the clone, passed in the working copy); every own check passed
+     - +2.0 ps (SS, sign-off); shift +87.0 ps
+     - 0
+     - +4.9 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,211 (sign-off's cell area)
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R14's and R14N's main figures, and R17's and R17bN's for the two ECO configurations (R15's failed run is not recorded), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R14's and R14N's main figures, and R18's and R18N's for the two ECO configurations (R17's and R17bN's before; R15's failed run is not recorded), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.

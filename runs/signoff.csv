@@ -51,11 +51,11 @@ kokopu_srs_overrun,core_area_um2,43473.3
 kokopu_srs_overrun,die_area_um2,44433.3
 kokopu_srs_overrun,excepted_endpoints,5828
 kokopu_srs_overrun,exceptions,9
-kokopu_srs_overrun,hold_slack_ns,0.000928
+kokopu_srs_overrun,hold_slack_ns,0.004463
 kokopu_srs_overrun,max_delays_ns,1
 kokopu_srs_overrun,period_ns,1.111
-kokopu_srs_overrun,power_mw,91.415
-kokopu_srs_overrun,setup_slack_ns,0.010917
+kokopu_srs_overrun,power_mw,91.413
+kokopu_srs_overrun,setup_slack_ns,0.004351
 kokopu_srs_overrun,synth_cells,120255
 kokopu_srs_overrun,timed_endpoints,67242
-kokopu_srs_overrun,wire_length_um,861579
+kokopu_srs_overrun,wire_length_um,861465

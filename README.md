@@ -2,75 +2,54 @@
 
 Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics simulator for hardware-in-the-loop test. Each simulation step it solves the nodal equations of a 32-node converter subcircuit whose diodes and IGBTs are two-region piecewise-linear devices, re-evaluates every device's region, and repeats until the region pattern settles or an iteration cap is reached. The inverse of the conductance matrix is kept in FP32, and each region change is applied as a rank-one update. The tile is one flat ASAP7 block, `kokopu_srs`, at 900 MHz with 16 SRAM macros: four solve lanes with a fused multiply-add and three banks each, a device evaluator, an element unit for the inductor and capacitor companions, a probe buffer, a step sequencer, an AXI4-Lite host port, and a two-stage fabric pass-through on its own clock.
 
-![Base revision, routed (R14)](runs/layout_routed.png)
+![Base revision with release 1.1's ECO cells in red (R18)](runs/layout_overrun_eco_r18.png)
 
-![Refit (north), routed (R14N)](runs/layout_north_routed.png)
-
-![Base with release 1.1's ECO cells in red (R17, not signed off)](runs/layout_overrun_eco_r17.png)
-
-![Refit with release 1.1's ECO cells in red (R17bN, not signed off)](runs/layout_north_overrun_eco_r17b.png)
+![Refit (north) with release 1.1's ECO cells in red (R18N)](runs/layout_north_overrun_eco_r18.png)
 
 ## Targets and results
 
-**Release 1.0 is signed off. Release 1.1 is not signed off yet.** Release 1.0's run R14 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (now `make signoff-1.0`) on a clean checkout of commit e4fdfe4 with an empty build folder, which built both revisions. It ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, every project check passed on both, and the pin comparison passed (`runs/r14_release_run.rst`, `doc/release_notes.rst`).
+**Release 1.0 is signed off. Release 1.1 passed every sign-off check in its release run but one goal, nets_rerouted, which stays open: its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`.** The release run R18 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of commit 44d4981 with an empty build folder and an empty HOME (`runs/r18_release_run.rst`). It rebuilt both revisions of release 1.0, whose final databases came out byte for byte release 1.0's, made both ECOs and signed them off in 18,862 s (5 h 14 min):
 
-Release 1.1 adds a step deadline: DEADLINE at 0x0038, STATUS and IRQ_ENABLE bit 6 (OVERRUN) and frame header bit 51, with ID 0x53525302 (interface note, sections Step deadline and Changes from release 1.0). Nothing at the ports, pins or outlines changes. It is made as an ECO on each revision's 1.0 final database: the RTL, model and bench change is `eco/overrun/overrun.patch`, applied by make to a copy, and the ECO stage (`flow/eco_overrun.sh`) adds 41 scan registers and 466 gates from the patched synthesis by function, and moves no 1.0 cell (specification, section Release 1.1). The patched design passes its bench (ten runs, the new overrun run included), coverage and mutants. Routing only the changed nets did not converge: the fourth attempt at an incremental ECO route on this design (R15, R16: the router does not judge the convex corners and line ends of 1.0 wires that it holds fixed) and a fifth (R17: removing the wires of each net that DRT-1231 names stopped at a new pin in each of five tries). The ECO stage therefore takes the plan's fallback and routes every signal net again (`ECO_ROUTE=full`), which leaves the nets_rerouted goal open (`signoff/pending`). In the development runs R17 and R17bN both ECOs end `SIGNOFF OPEN` with that goal the only open item, and every project check passes on both (below). The release run of 1.1 has not run, so release 1.1 is not signed off.
+- Base: `SIGNOFF OPEN kokopu_srs_overrun (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record`
+- Refit: `SIGNOFF OPEN kokopu_srs_north_overrun (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record`
 
-### Release 1.0 (R14, commit e4fdfe4)
+`lock` is not applicable in the release run only because the clean clone stood in a folder without the locked limits beside it; on the same commit in our working copy the lock check passed for both configurations. nets_rerouted (nets routed again, at most 2,028) is open because the ECO routes every signal net again: routing only the changed nets did not converge in two attempts of different method (R15 and R16: nets held as special wiring; R17: removing the wires of each net that DRT-1231 names), and the pending row in `signoff/pending` gives the figures. Every project check passed on both ECO databases, and the two ECO databases' comparison passed.
 
-| Target | Base, R14 | Refit, R14N |
+Release 1.1 adds a step deadline: DEADLINE at 0x0038, STATUS and IRQ_ENABLE bit 6 (OVERRUN) and frame header bit 51, with ID 0x53525302 (interface note, sections Step deadline and Changes from release 1.0). Nothing at the ports, pins, outlines, clocks or views' boundary changes: for the integrator, the 1.1 views of a revision replace its 1.0 views one for one, and software sees the new register and irq bit (integration note, section Release 1.1). It is made as an ECO on each revision's 1.0 final database: the RTL, model and bench change is `eco/overrun/overrun.patch`, applied by make to a copy, and the ECO stage (`flow/eco_overrun.sh`) adds 41 scan registers and 466 gates from the patched synthesis by function, removes the 71 gates of the old cones, and moves no 1.0 cell (specification, section Release 1.1).
+
+### Release 1.1 (R18 and R18N, commit 44d4981)
+
+| Target | Base ECO, R18 | Refit ECO, R18N |
 | --- | --- | --- |
-| core_clk 900 MHz at SS with 5% OCV, after routing, sign-off parasitics | +27.0 ps (func), +17.0 ps (shift) | +3.9 ps (func), +116.6 ps (shift) |
-| Hold at FF, every mode | +4.7 ps (port `step_in_data[26]`, both modes) | +2.7 ps (`g_lane[3].u_lane.in_data[22]` to `g_lane[3].u_lane.source_bank[0]`, both modes) |
+| core_clk 900 MHz at SS with 5% OCV, sign-off parasitics | +4.4 ps (func), +13.3 ps (shift) | +2.0 ps (func), +87.0 ps (shift) |
+| Hold at FF, every mode | +4.5 ps (`u_sequencer.fetching` to the new `events_previous[4]`, scan input) | +4.9 ps (`u_vector_net.read_data[108]` to `read_data[77]`, scan input) |
 | cfg_clk (core_clk / 2) and fab_clk 1.0 GHz | every path of both clocks within the figures above | every path of both clocks within the figures above |
-| core_clk and cfg_clk balanced (at most 10 ps apart at the registers) | -7.3 / +1.4 / +7.3 ps at SS / TT / FF | +5.0 / +6.3 / +4.9 ps at SS / TT / FF |
-| Slew, capacitance, fanout | 0 pins over at every corner in both modes; worst slew 306 ps at FF against 320; worst clock pin 39.9 ps against 60 | 0 pins over; worst clock pin 39.4 ps against 60 |
-| Quiet step at most 340 cycles | 324 (workload); 338 worst case (16 sources on one node, R10's bench run) | same RTL |
-| Update pass or re-solve at most 330 cycles | 321 | same RTL |
-| About 50,000 cells | 119,677 at synthesis (111,812 logic cells), 129,498 placed; open against the plan, see below | same netlist; 129,897 placed |
-| Die area at most 44,440 um2 (refit: also at most 40,910 um2) | 44,433 um2 (297.054 x 149.580 um) | 40,904 um2 (297.054 x 137.700 um) |
-| Utilization: 50% (refit 55.5%) of the area free of macros and halos, within 2.5 points | 49.8% (own definition, below) | 55.4% |
-| SLVT at most 28% of cells | 4.2% | 4.3% |
-| Static IR drop at most 3% per rail | 0.81% (5.65 mV) at the workload power of 91.4 mW, of which 60.5 mW is the macros' stated power | 1.06% (7.42 mV) at 91.8 mW |
-| Bench, coverage and mutants | every run passes; 99.2% lines, 98.2% branches; 96.7% and 80% of mutants caught | same RTL, same figures |
-| Equivalence, RTL match, gate-level simulation, crossings | all pass; the RTL match proves 16,372 of 16,384 registers, and 12 compare points of the probe buffer's beat counters and header rest on 20,000 random cycles (the tool's note: not a full proof) | all pass; [frozen] ports, logic and pin order pass against the base's final database |
-| DRC, LVS, routing | pass: 0 router violations, 0 DRC violations on the deck's 258 rules, LVS traced to the cells' pins (ASAP7 has no LVS deck) | pass: 0 router violations, 0 DRC violations |
-
-The SRAMs have only a typical timing view, so every timing and power figure on a path through a macro is an estimate. The record figures of R14 and R14N are in `runs/signoff.csv` (`--record`).
-
-LANES is 4. At the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units. On the RTL of commit 43a66ea the same synthesis gave 122,320 cells at LANES = 4 and 106,625 at LANES = 2 (R01). Two lanes would come nearer 50,000, but they halve the solve rate and give 577-cycle quiet steps, which miss the specification's 340-cycle step bound. We therefore keep four lanes, and the cell count stays open against the plan. Nothing was padded or left out to move the count.
-
-### Release 1.1, development runs R17 and R17bN
-
-R17 (`runs/r17_overrun_eco.rst`) ran `make ... signoff-design` for each revision's ECO on R14's 1.0 databases in our working copy, one revision after the other: the edit, the full reroute, balance, GDS, views, ECO reports, the whole `signoff run` and the project's own checks. The base's ECO (R17) is from the scripts of commit 8ef07cb. The refit's first ECO (R17N) failed on slew at scan pins, and its second (R17bN) is from commit 6b3dc83, whose only change to the stage is in how a new register joins its chain, which leaves the base's edit as it was (no scan data buffer, and the enable leaf chosen by nearness). These are development runs, not the release run, and neither revision of 1.1 is signed off: both end `SIGNOFF OPEN`, with nets_rerouted the one open item.
-
-- Base, R17: `SIGNOFF OPEN kokopu_srs_overrun (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record` (the run with `--record`, which wrote the configuration's row of `runs/signoff.csv`).
-- Refit, R17bN: `SIGNOFF OPEN kokopu_srs_north_overrun (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record` (also with `--record`).
-
-| Target | Base ECO, R17 (commit 8ef07cb) | Refit ECO, R17bN (commit 6b3dc83) |
-| --- | --- | --- |
-| core_clk 900 MHz at SS with 5% OCV, sign-off parasitics | +10.9 ps (func), +33.9 ps (shift) | +2.0 ps (func), +87.0 ps (shift) |
-| Hold at FF, every mode | +0.9 ps | +4.9 ps |
-| core_clk and cfg_clk balanced (at most 10 ps apart) | -4.5 / +3.3 / +8.9 ps at SS / TT / FF | -0.0 / +2.5 / +1.3 ps |
-| Slew, capacitance, port buffers | pass; worst slew 283.8 ps at SS against 320 | pass; worst slew 315.6 ps at SS |
-| Clocks (skew, clock pin slew, port skew) | pass; skew 59.4 ps, clock pin slew 34.1 ps | pass; skew 49.8 ps, clock pin slew 43.1 ps |
+| core_clk and cfg_clk balanced (at most 10 ps apart) | -3.5 / +2.6 / +7.1 ps at SS / TT / FF | -0.0 / +2.5 / +1.3 ps |
+| Slew, capacitance, port buffers | pass; worst slew 282.8 ps at SS against 320 | pass; worst slew 315.6 ps at SS |
+| Clocks (skew, clock pin slew, port skew) | pass; skew 56.4 ps, clock pin slew 34.0 ps | pass; skew 49.8 ps, clock pin slew 43.1 ps |
 | Quiet step at most 340 cycles; pass at most 330 | 324; 321 | same RTL |
 | Bench, coverage, mutants of the patched design | pass; 99.26% lines, 98.27% branches; 96.7% and 80% of mutants caught | same RTL |
 | Equivalence with the patched netlist, RTL match, gate-level simulation | pass | pass |
-| No 1.0 cell moved; [frozen] ports, pin order, outline, placement | pass: 0 moved, 540 added, the 71 listed removed, 2 resized | pass: 0 moved, 553 added, the 71 listed removed, 48 resized (the balance stage's swaps) |
+| No 1.0 cell moved; [frozen] ports, pin order, outline, placement | pass: 0 moved, 540 added, the 71 listed removed, 4 resized (the balance stage's swaps) | pass: 0 moved, 553 added, the 71 listed removed, 48 resized (the balance stage's swaps) |
 | Cells added, removed (at most 1,014, 507) | 540, 71 | 553 (17 of them scan data buffers), 71 |
-| Nets routed again (at most 2,028) | 69,135: open (`signoff/pending`), since the stage routes every signal net again | 78,583: open, as for the base |
-| Routing, DRC, LVS | pass: 0 router violations, opens and shorts; 0 DRC violations in the deck's default draw of 90 of 450 windows; LVS traced to the cells' pins | pass, as for the base |
-| IR drop at most 3% per rail; power | 0.82% (5.76 mV); 91.4 mW | 1.07% (7.52 mV); 91.8 mW |
+| Nets routed again (at most 2,028) | 69,011: open (`signoff/pending`) | 78,583: open |
+| Routing, DRC, LVS | pass: 0 router violations, opens and shorts; 0 DRC violations on the deck's 258 rules; LVS traced to the cells' pins | pass, as for the base |
+| IR drop at most 3% per rail; power | 0.82% (5.75 mV); 91.4 mW | 1.07% (7.52 mV); 91.8 mW |
 | Die area (at most 44,440 um2; refit also 40,910 um2) | 44,433 um2 | 40,904 um2 |
 | Utilization within 2.5 points of 50% (refit 55.5%) | 49.9% | 55.6% |
 | SLVT at most 28% of cells | 4.3% of 129,967 | 4.3% of 130,379 |
-| Own checks: scan shift, four-state, SRAM hold, full sweeps | pass (chain 4 now 2,524 flops, chain 6 536) | pass, the base's eight chains |
+| Own checks: scan shift, four-state, SRAM hold, full sweeps | pass (chain 4 now 2,524 flops, chain 6 536; SRAM hold at least 7.8 ps) | pass, the base's eight chains (SRAM hold at least 9.6 ps) |
 | Views read back, Liberty model against the block's timing | pass; within 0.44 ps of 2,474 port figures | pass; within 0.48 ps |
 
-Both columns come from `make signoff-design` runs in the working copy; the slack, IR and power figures of the base are those of its sign-off run with `--record` on the same database. `make overrun-compared` on the two ECO databases passed: the refit's frozen-only run against the base's ECO (ports, logic and pin order, 3 of 3), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must (the pin comparison's five findings, the base at the refit's utilization target, and the refit stitched by its own locations with 67 logic changes).
+Every figure comes from R18's `make signoff`: the sign-off command's figures from its run with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. The refit's ECO and final databases are byte for byte those of the development run R17bN. The two ECO databases' comparison passed: the refit's frozen-only run against the base's ECO (ports, logic and pin order), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must.
 
-Earlier runs of release 1.1: R15 (`runs/r15_overrun_eco.rst`) made the first ECOs, whose sign-off failed routing, DRC, LVS, slew and the frozen list at 1.0 wires held by the ECO's incremental routing; R16 (`runs/r16_overrun_eco.rst`) set the incremental routing aside after keep-outs and rounds did not converge, and first routed the base's ECO in full.
+What is open in 1.1: nets_rerouted (above); thin margins (base setup +4.4 ps and hold +4.5 ps, refit setup +2.0 ps; each full reroute gives the 1.0 paths new wires); the release run's time, 18,862 s (5 h 14 min) on this machine against about six hours (R18 record). After the release run, nine broken-input checks of `make backend-checks-bad` (SLVT, scan shift, SRAM hold, clock pair, five view read-backs) each failed as expected on both ECO databases; its floorplan and RTL cases have no ECO form and were not run on them. Earlier runs of release 1.1: R15 to R17 (`runs/r15_overrun_eco.rst` to `runs/r17_overrun_eco.rst`).
+
+### Release 1.0 (R14, commit e4fdfe4)
+
+Release 1.0's run R14 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (now `make signoff-1.0`) on a clean checkout of commit e4fdfe4 with an empty build folder. It ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, every project check passed on both, and the pin comparison passed. Its table of targets and results, and its pictures (`runs/layout_routed.png`, `runs/layout_north_routed.png`), are in `doc/release_notes.rst` and `runs/r14_release_run.rst`.
+
+LANES is 4. At the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units. On the RTL of commit 43a66ea the same synthesis gave 122,320 cells at LANES = 4 and 106,625 at LANES = 2 (R01). Two lanes would come nearer 50,000, but they halve the solve rate and give 577-cycle quiet steps, which miss the specification's 340-cycle step bound. We therefore keep four lanes, and the cell count stays open against the plan (120,255 cells at the patched synthesis). Nothing was padded or left out to move the count.
 
 ### Outlines
 
@@ -127,7 +106,7 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 | --- | --- |
 | `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 1.1's patched design side by side, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. CI took 1,241 s (20.7 minutes) on a clean clone of commit ea3008f with an empty HOME and no other run on the machine, against 1,640 s on 323bddc beside a detailed route of eight threads; most of it is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
-| `make signoff` | Release 1.1 from a clean checkout: the patched sources, both revisions' 1.0 stages to GDS, a SHA-256 comparison of their final databases with release 1.0's (`runs/release_1.0.sha256`; a revision that differs is signed off again at 1.0), both ECOs (by default routing every signal net again, `ECO_ROUTE=full`; `ECO_ROUTE=changed` routes only the changed nets, which has not converged) with their balance stage, views, ECO reports, whole `signoff run` and the project's own checks, then the refit's frozen-only logic check against the base's ECO, the pin comparison of the two ECO databases against `doc/pin_comparison.rst`, and the broken copies. Detailed routing and the sign-off runs take one lock in turn. It has not run yet. |
+| `make signoff` | Release 1.1 from a clean checkout: the patched sources, both revisions' 1.0 stages to GDS, a SHA-256 comparison of their final databases with release 1.0's (`runs/release_1.0.sha256`; a revision that differs is signed off again at 1.0), both ECOs (by default routing every signal net again, `ECO_ROUTE=full`; `ECO_ROUTE=changed` routes only the changed nets, which has not converged) with their balance stage, views, ECO reports, whole `signoff run` and the project's own checks, then the refit's frozen-only logic check against the base's ECO, the pin comparison of the two ECO databases against `doc/pin_comparison.rst`, and the broken copies, which run beside the sign-off runs. Each detailed route and each whole sign-off run takes one lock in turn, for memory; global routing, repair, views and the own checks run outside it (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which logs the lock's periods in `build/.heavy.lock.log`). R18 took 18,862 s (5 h 14 min) on a clean clone of 44d4981. |
 | `make signoff-1.0` | Release 1.0's two-revision run, as R14 ran it (17,119 s). `make signoff-design DESIGN=...` does one revision. |
 | `make overrun-source`, `make ci-overrun-bench` | The patched copy of the sources in `build/overrun/` (from `eco/overrun/overrun.patch`), and its bench, coverage and mutants. |
 | `make pin-comparison` | Compares the ports of the two revisions' final databases and writes `doc/pin_comparison.rst`. |
