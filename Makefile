@@ -35,7 +35,7 @@ LOGS := $(B)/logs
 TIME  = /usr/bin/time -f '$(1) %e s' -a -o $(LOGS)/times.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place reports ci ci-bench ci-model ci-flow check-floorplan check-floorplan-bad early cases full-sweeps clean FORCE
+.PHONY: all synth floorplan place reports ci ci-bench ci-model ci-flow flow-placed check-floorplan check-floorplan-bad early cases full-sweeps clean FORCE
 
 all: place
 
@@ -52,7 +52,10 @@ endef
 SETUP           := flow/setup.tcl
 SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl $(SETUP)
 FLOORPLAN_INPUTS = $(B)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(SETUP)
-PLACE_INPUTS     = $(B)/2_floorplan.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(SETUP) $(SCAN_ORDER_DB)
+# Release 2.0 places by a script of its own, which adds the spare cells (flow/v2.mk).
+PLACE_SCRIPT    ?= flow/place.tcl
+PLACE_EXTRA     ?=
+PLACE_INPUTS     = $(B)/2_floorplan.odb $(PLACE_SCRIPT) flow/stitch.tcl constraints/func.sdc $(SETUP) $(SCAN_ORDER_DB) $(PLACE_EXTRA)
 REPORT_INPUTS    = $(B)/3_place.odb flow/report_placed.tcl flow/image.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 
 $(eval $(call key_rule,1_synth,$(SYNTH_INPUTS)))
@@ -73,8 +76,8 @@ $(B)/2_floorplan.odb: $(B)/2_floorplan.key
 
 place: $(B)/3_place.odb reports
 $(B)/3_place.odb: $(B)/3_place.key
-	$(call TIME,place) $(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
-	@grep -E '^scan:' $(LOGS)/3_place.log
+	$(call TIME,place) $(OPENROAD) $(PLACE_SCRIPT) > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
+	@grep -E '^(scan|spares):' $(LOGS)/3_place.log
 
 # Placed timing in both modes, and a picture of the placed design.
 reports: $(B)/reports/3_place.done
@@ -105,7 +108,9 @@ early: $(B)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/3_place.odb > $(LOGS)/early.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' $(LOGS)/early.log; exit $$status
 
-ci-flow: place check-floorplan check-floorplan-bad early
+# One revision through global placement, with its floorplan and early checks. CI runs it on
+# release 2.0's base (flow/v2.mk).
+flow-placed: place check-floorplan check-floorplan-bad early
 
 # MODEL AND BENCH
 # The bench, coverage and mutants run on the RTL through the sign-off command, each group in a
@@ -133,10 +138,10 @@ full-sweeps:
 	WORK_DIR=$(B)/full_sweeps DESIGN_FILE=$(DESIGN_FILE) CASE_DIR=$(CASE_DIR) tests/full_sweeps.sh
 
 # The README's test command. The bench groups of release 1.0 and of the patched design of
-# release 1.1 share no file with the flow and run beside it, on BENCH_THREADS cores each while
-# the flow has THREADS. The reports and checks on the placed
-# database then run side by side. Placement spends most of its time in a single-threaded
-# repair, which more threads would not shorten.
+# releases 1.1 and 2.0 share no file with the flow and run beside it, on BENCH_THREADS cores
+# each while the flow has THREADS. The flow is release 2.0's base through global placement.
+# Placement spends most of its time in a single-threaded repair, which more threads would not
+# shorten.
 ci:
 	@mkdir -p $(LOGS)
 	$(MAKE) --no-print-directory ci-model
@@ -150,3 +155,5 @@ clean:
 # Release 1.1's ECO comes first, since it sets the inputs of backend.mk's ECO stage.
 -include flow/overrun.mk
 -include flow/backend.mk
+-include flow/spares.mk
+-include flow/v2.mk

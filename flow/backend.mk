@@ -6,10 +6,16 @@
         check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad \
         backend-checks-bad
 
-CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP)
-ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP)
-ECO_INPUTS   ?= $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP)
-BALANCE_INPUTS = $(B)/5_eco.odb flow/balance.tcl constraints/func.sdc $(SETUP)
+# Release 2.0 runs the tree, route and ECO scripts of release 1.0 under its own repair margins
+# (MARGINS, flow/margins_v2.tcl) and has a balance stage of its own. Both are empty or 1.0's
+# here, so that 1.0's stage keys stay as released.
+MARGINS        ?=
+BALANCE_SCRIPT ?= flow/balance.tcl
+BALANCE_EXTRA  ?=
+CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP) $(MARGINS)
+ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP) $(MARGINS)
+ECO_INPUTS   ?= $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP) $(MARGINS)
+BALANCE_INPUTS = $(B)/5_eco.odb $(BALANCE_SCRIPT) constraints/func.sdc $(SETUP) $(BALANCE_EXTRA)
 FINAL_INPUTS  = $(B)/5_balance.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
 VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 CLOCK_REPORT_INPUTS = $(B)/4_cts.odb flow/report_clocks.tcl constraints/func.sdc $(SETUP)
@@ -34,13 +40,15 @@ CORNERS = SS TT FF
 # lock is logged in $(HEAVY_LOCK).log with its time (flow/heavy.sh).
 HEAVY_LOCK ?= $(dir $(B)).heavy.lock
 HEAVY = HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(DESIGN) $(1)" flow/heavy.sh
-DRT_LOCKED = env HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(DESIGN) $(1)" STAGE_SCRIPT=$(2) $(OPENROAD) flow/heavy_lock.tcl
+DRT_LOCKED = env HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(DESIGN) $(1)" \
+  $(if $(MARGINS),STAGE_SCRIPT=$(MARGINS) MARGIN_STAGE=$(2),STAGE_SCRIPT=$(2)) $(OPENROAD) flow/heavy_lock.tcl
+STAGE_RUN = $(if $(MARGINS),env MARGIN_STAGE=$(1) $(OPENROAD) $(MARGINS),$(OPENROAD) $(1))
 SIGNOFF_JOBS ?= 8
 
 # STAGES
 cts: $(B)/4_cts.odb clock-reports
 $(B)/4_cts.odb: $(B)/4_cts.key
-	$(call TIME,4_cts) $(OPENROAD) flow/clock.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	$(call TIME,4_cts) $(call STAGE_RUN,flow/clock.tcl) > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 	@grep -E '^clock: (after|balance)|^worst slack|^tns' $(LOGS)/4_cts.log | tail -14
 
 clock-reports: $(B)/reports/4_clocks.done
@@ -93,7 +101,7 @@ $(B)/5_eco.odb: $(B)/5_eco.key
 # Swaps on the routed database that balance core_clk against cfg_clk, with no new wires
 balance: $(B)/5_balance.odb
 $(B)/5_balance.odb: $(B)/5_balance.key
-	$(call TIME,5_balance) $(OPENROAD) flow/balance.tcl > $(LOGS)/5_balance.log 2>&1 || (tail -20 $(LOGS)/5_balance.log; exit 1)
+	$(call TIME,5_balance) $(OPENROAD) $(BALANCE_SCRIPT) > $(LOGS)/5_balance.log 2>&1 || (tail -20 $(LOGS)/5_balance.log; exit 1)
 	@grep -E '^balance:|^worst slack|^tns' $(LOGS)/5_balance.log
 
 # PROJECT CHECKS

@@ -312,8 +312,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set flops 0
 set enables 0
+# Spare flops stay off the chains with SE tied low, which the spare-cell check holds.
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   incr flops
   set net [[$inst findITerm SE] getNet]
   while {$net ne "NULL"} {

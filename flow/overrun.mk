@@ -37,7 +37,7 @@ $(B)/eco_route.mode: FORCE
 	@echo $(ECO_ROUTE) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-.PHONY: signoff overrun-source overrun-base overrun-north overrun-compared overrun-compared-when-final ci-overrun-bench release-checksums \
+.PHONY: signoff-1.1 release-sum-bad release-1.1-sums overrun-source overrun-base overrun-north overrun-compared overrun-compared-when-final ci-overrun-bench release-checksums \
         scan-insertion-bad eco-reports
 
 # ECO REPORTS
@@ -71,13 +71,41 @@ ci-overrun-bench: overrun-source
 
 # ONE REVISION
 # The 1.0 stages, the proof that their final database is release 1.0's, then the ECO and its
-# sign-off. A 1.0 database that differs from release 1.0's gets its own 1.0 sign-off run first.
+# sign-off. A 1.0 database that differs from release 1.0's stops the revision, since the ECO
+# would then make and sign off something other than release 1.1.
 # The 1.0 views, which only the ECO's slack reports read (the "before" side), are built after the
 # ECO's final stage, while the other revision's detailed route holds the lock; before, they held
 # up the ECO by about 11 minutes.
 RELEASE_SUMS := runs/release_1.0.sha256
+RELEASE_1_1_SUMS := runs/release_1.1.sha256
 release-checksums:
-	@sha256sum $(BASE_BUILD)/6_final.odb $(NORTH_BUILD)/6_final.odb
+	@sha256sum $(BASE_BUILD)/6_final.odb $(NORTH_BUILD)/6_final.odb $(BASE_OVERRUN)/6_final.odb $(NORTH_OVERRUN)/6_final.odb
+
+# One file against the checksum that a release list gives for a path: $(1) the list, $(2) the
+# path as listed, $(3) the file, $(4) the caller's name.
+release_sum = if grep " $(2)$$" $(1) | sed 's| $(2)$$| $(3)|' | sha256sum --check --strict --status; then \
+	  echo "$(4): $(3) is the released database of $(1)"; \
+	else \
+	  echo "$(4): FAIL $(3) differs from the released database of $(1)"; false; \
+	fi
+
+# The 1.0 comparison must stop on a database with one byte changed.
+release-sum-bad:
+	@mkdir -p $(BAD)
+	cp $(BASE_BUILD)/6_final.odb $(BAD)/6_final_byte.odb
+	printf '\x5a' | dd of=$(BAD)/6_final_byte.odb bs=1 seek=4096 conv=notrunc status=none
+	@if $(call release_sum,$(RELEASE_SUMS),$(BASE_BUILD)/6_final.odb,$(BAD)/6_final_byte.odb,release-sum-bad); then \
+	  echo "release-sum-bad: a changed 1.0 database passed"; exit 1; \
+	else \
+	  echo "release-sum-bad: failed as expected"; \
+	fi
+
+# Both 1.1 ECO databases against release 1.1's checksums
+release-1.1-sums:
+	@status=0; \
+	$(call release_sum,$(RELEASE_1_1_SUMS),$(BASE_OVERRUN)/6_final.odb,$(BASE_OVERRUN)/6_final.odb,signoff-1.1) || status=1; \
+	$(call release_sum,$(RELEASE_1_1_SUMS),$(NORTH_OVERRUN)/6_final.odb,$(NORTH_OVERRUN)/6_final.odb,signoff-1.1) || status=1; \
+	exit $$status
 
 overrun-base:
 	@status=0; \
@@ -86,12 +114,7 @@ overrun-base:
 	[ $$status = 0 ] && $(BASE_MAKE) final || status=1; \
 	echo $$status > $(BASE_BUILD).stages; \
 	if [ $$status = 0 ]; then \
-	  if grep " $(BASE_BUILD)/6_final.odb$$" $(RELEASE_SUMS) | sha256sum --check --strict; then \
-	    echo "overrun-base: the 1.0 final database is release 1.0's"; \
-	  else \
-	    echo "overrun-base: the 1.0 final database differs from release 1.0's, so it is signed off again"; \
-	    $(BASE_MAKE) signoff-design || status=1; \
-	  fi; \
+	  $(call release_sum,$(RELEASE_SUMS),$(BASE_BUILD)/6_final.odb,$(BASE_BUILD)/6_final.odb,overrun-base) || status=1; \
 	fi; \
 	[ $$status = 0 ] && $(BASE_OVERRUN_MAKE) final || status=1; \
 	echo $$status > $(BASE_OVERRUN).final; \
@@ -106,13 +129,7 @@ overrun-north:
 	[ "$$(cat $(BASE_BUILD).placed)" = 0 ] || { echo "overrun-north: the base's placement failed"; status=1; }; \
 	[ $$status = 0 ] && $(NORTH_MAKE) final || status=1; \
 	if [ $$status = 0 ]; then \
-	  if grep " $(NORTH_BUILD)/6_final.odb$$" $(RELEASE_SUMS) | sha256sum --check --strict; then \
-	    echo "overrun-north: the 1.0 final database is release 1.0's"; \
-	  else \
-	    echo "overrun-north: the 1.0 final database differs from release 1.0's, so it is signed off again"; \
-	    until [ -f $(BASE_BUILD).stages ]; do sleep 30; done; \
-	    $(NORTH_MAKE) signoff-design || status=1; \
-	  fi; \
+	  $(call release_sum,$(RELEASE_SUMS),$(NORTH_BUILD)/6_final.odb,$(NORTH_BUILD)/6_final.odb,overrun-north) || status=1; \
 	fi; \
 	[ $$status = 0 ] && $(NORTH_OVERRUN_MAKE) final || status=1; \
 	echo $$status > $(NORTH_OVERRUN).final; \
@@ -170,9 +187,12 @@ overrun-compared-when-final:
 	  echo "overrun-compared: not run, since an ECO final database is missing"; exit 1; fi
 	$(MAKE) --no-print-directory overrun-compared
 
-signoff:
+# Release 1.1 as released: the 1.0 stages, the ECOs, their sign-off, and the ECO databases
+# against release 1.1's checksums.
+signoff-1.1:
 	@rm -f $(BASE_BUILD).stages $(BASE_BUILD).placed $(BASE_OVERRUN).final $(NORTH_OVERRUN).final
 	@status=0; \
 	$(MAKE) --no-print-directory overrun-source || exit 1; \
 	$(MAKE) --no-print-directory --jobs=3 --output-sync=line overrun-base overrun-north overrun-compared-when-final || status=1; \
+	$(MAKE) --no-print-directory release-1.1-sums || status=1; \
 	exit $$status

@@ -118,7 +118,9 @@ def clock_root(net):
             return None
     return None
 
-scan_flops = {name for name, (master, _) in instances.items() if master.startswith("SDF")}
+# Spare flops stay off the chains, tied, which the spare-cell check holds.
+scan_flops = {name for name, (master, _) in instances.items()
+              if master.startswith("SDF") and not name.startswith("spare_")}
 errors = []
 chains = []
 on_chain = set()

@@ -1,0 +1,43 @@
+# REPAIR MARGINS OF RELEASE 2.0
+# Runs one of release 1.0's stage scripts (MARGIN_STAGE) with release 2.0's setup and hold
+# margins on each repair_timing call, so that the script itself, and with it 1.0's stage key,
+# stays as released. A call's own margin stands where it is the larger.
+#
+# Release 2.0 needs +10 ps of setup at SS and +5 ps of hold at FF after the balance stage.
+# The ECO stage routes every signal net again after its repair, and that reroute moved the
+# worst setup path by up to 12 ps and hold by up to 16 ps in release 1.0 (R13N, R14 records),
+# so each repair ahead of it aims at the target plus that shift.
+set margin_stage $::env(MARGIN_STAGE)
+set stage_margins {
+  clock.tcl {setup 15 hold 15}
+  route.tcl {setup 22 hold 12}
+  eco.tcl   {setup 22 hold 12}
+}
+set stage_name [file tail $margin_stage]
+if {![dict exists $stage_margins $stage_name]} {
+  error "margins: no margins for $stage_name"
+}
+set margins [dict get $stage_margins $stage_name]
+
+proc with_margin {arguments option margin} {
+  set index [lsearch -exact $arguments $option]
+  if {$index < 0} {
+    return [concat $arguments [list $option $margin]]
+  }
+  set given [lindex $arguments $index+1]
+  return [lreplace $arguments $index+1 $index+1 [expr {max($given, $margin)}]]
+}
+
+rename repair_timing repair_timing_released
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    set args [with_margin $args -setup_margin [dict get $::margins setup]]
+  }
+  if {"-hold" in $args} {
+    set args [with_margin $args -hold_margin [dict get $::margins hold]]
+  }
+  puts "margins: repair_timing $args"
+  uplevel 1 [list repair_timing_released {*}$args]
+}
+
+source $margin_stage
