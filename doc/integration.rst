@@ -310,6 +310,24 @@ Release 1.1 adds the step deadline of the interface note (sections Step deadline
 
 Software written for release 1.0 runs unchanged on release 1.1, because DEADLINE resets to 0.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's design in both outlines. Its function, ID (0x53525302), ports, pin shapes and coordinates, outlines, clocks, port budgets, power pins and keep-outs are release 1.1's, so it drops into a 1.1 floorplan without change. The GDS, netlist, SPEF, Liberty and LEF views are new, since every cell and wire was placed and routed again, and the Liberty arcs and the clock insertion delays of the views move by a few picoseconds against 1.1's. The chip's timing must therefore be run again on the 2.0 views.
+
+Spare cells and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision carries 100 groups of spare cells, 1,200 cells in all, for a later change in metal alone (M1 to M7, with the base layers unchanged). A group holds two scan flops (SDFHx1), two NAND2, two NOR2, one AOI22, one OAI22, one XOR2, two inverters and one buffer, with every input tied low by a tie cell of its own and every output free. 91 groups stand on a grid of about 22 um over the core, and 9 more beside the sequencer, the host registers, the step input and the probe, where release 1.1's change landed. Every register of the block lies within 30 um of a complete group.
+
+The spare flops hang on ungated leaves of the core_clk tree, or of the cfg_clk tree near the host registers, so a flop used by a change is clocked without new clock wiring. They are on no scan chain, and the chains and their lengths are those of the block's scan description. A metal-only change:
+
+- cuts a spare cell's inputs from its tie net and wires them, and its output, to the nets of the change;
+- can neither resize nor swap a cell, so it lives with the block's timing margin, at least +10 ps of setup at SS and +5 ps of hold at FF as released;
+- needs a new sign-off of the block, its views and the chip's timing, like any release.
+
+Cells are named ``spare_gNNN_ROLE``, and the spare list (``spares.txt`` in each revision's build folder, written by the base's placement and delivered with the views) gives each group, its cells and each flop's clock. The spare-cell check of the block's sign-off holds the ties, the free outputs, the clocks and the distance from every register to a group.
+
 Estimates
 ---------
 

@@ -364,3 +364,76 @@ We make the change as an ECO on each revision's 1.0 final database, not as a new
 Each ECO has its own sign-off configuration with the locked limits, a frozen table whose start is that revision's 1.0 final database (ports, pin order, outline and placement kept), and goals on the change's size. No cell may move. An ECO of 507 cells adds at most twice as many (1,014, the repair's buffers included), removes at most as many (507), and routes at most four times as many nets again (2,028), since each new cell joins about two nets and the routing releases some neighbours. With the full reroute every signal net counts, so that goal is listed in ``signoff/pending`` with its figure. The refit's ECO keeps ports, logic and pin order against the base's ECO database, checked by a third configuration that runs the frozen check alone.
 
 One ``make signoff`` from a clean checkout builds release 1.1: both revisions' 1.0 stages side by side, a SHA-256 comparison of their final databases with release 1.0's (a revision that differs is signed off again at 1.0), both ECOs, their sign-off runs and the project's own checks, and the comparison of the two ECO databases. Two detailed routes, or a detailed route and a whole sign-off run, do not fit in the machine's memory together (25 to 35 GB for a route at 14 threads), so each detailed route and each whole sign-off run takes one lock in turn. Everything else, global routing, repair, extraction, the views, reports and own checks, runs outside it, beside the other revision's route or its own sign-off run. The run should end within about six hours on a machine of 15 cores and 47 GB.
+
+Release 2.0: a base-layer respin with spare cells
+-------------------------------------------------
+
+Release 2.0 is a new implementation of both revisions from release 1.1's patched sources (ID 0x53525302), with spare cells for metal-only changes and a timing margin that such changes can live with. It is a drop-in for 1.1 at the chip level: every port, pin shape and pin coordinate, both outlines, the clocks, modes, targets and cycle latencies stay as they are. Only the base layers and their wiring are new. rtl/, tb/, the bench cases and the 1.1 patch do not change, and releases 1.0 and 1.1 still rebuild as released (``make signoff-1.0``, ``make signoff-1.1``).
+
+The patched sources are synthesized by the 1.0 synthesis script and taken through the 1.0 flow's stages. 2.0's changes live in scripts of their own or behind make variables that only the 2.0 targets set, so 1.0's stage keys stay release 1.0's, and ``make signoff`` checks every input of those keys against its checksum at release 1.0 before it starts:
+
+- placement by ``flow/place_v2.tcl``, which is the 1.0 placement with the spare cells inserted after the scan stitch;
+- the tree, route and ECO stages of release 1.0 run under larger repair margins (``flow/margins_v2.tcl``, table below);
+- a balance stage of its own (``flow/balance_v2.tcl``) with the 2.0 margins as targets.
+
+Spare cells
+~~~~~~~~~~~
+
+A group holds 12 spare cells and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Connection
+   * - SDFHx1
+     - 2
+     - CLK on an ungated core_clk leaf, or cfg_clk where at least four cfg_clk registers lie within 30 um of the group; D, SI and SE tied low; QN free
+   * - NAND2x1, NOR2x1, INVx2
+     - 2 each
+     - inputs tied low, output free
+   * - AOI22x1, OAI22x1, XOR2x2, BUFx2
+     - 1 each
+     - inputs tied low, output free
+   * - TIELOx1
+     - 1
+     - drives the group's tie net
+
+There are 100 groups, 1,200 spare cells, about 1% of the placed cells: 91 on a grid of 13 columns and 7 rows over the core, and 9 more around the units that release 1.1 changed (3 at the sequencer, 2 each at the host registers, the step input and the probe), placed about 6 to 8 um either side of the mean location of each unit's registers. The grid pitch is about 22 um by 21 um in the base, so every register should lie within 16 um of a group's centre away from the macros, and within the 30 um that the spare-cell check holds near them. A group sits in one row, clear of the macro halos by 2 um and of the pass-through columns; where its grid point falls on a macro it takes the nearest free spot.
+
+The spares are named ``spare_gNNN_ROLE`` and are inserted after the chains are stitched, so the stitch never takes a spare flop. The scan shift simulation and the floorplan check's chain rule leave spare flops out, and the spare-cell check holds their ties instead. Gates and ties are dont_touch. The flops are not, because the tree builder stops on a dont_touch sink, and they join the core_clk or cfg_clk tree as ordinary leaves.
+
+The base chooses the list (names, cells, each flop's clock) and writes it to its build folder. The refit reads the base's list and places it by the same rules in its own outline, so both revisions keep one logic, and its chains take the 2.0 base's placed order as in release 1.0.
+
+Margins
+~~~~~~~
+
+A metal-only change can neither resize nor swap a base cell, so the margin must be in the layout before tapeout. Each revision must have at least +10 ps of setup at SS in func and shift and +5 ps of hold at FF as sign-off measures them. The ECO stage routes every signal net again after its repair, and in release 1.0 that moved the worst setup path by up to 12 ps and hold by up to 16 ps (records R13 and R14). Each repair ahead of it therefore aims at the target plus that shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - Tree
+     - 15
+     - 15
+   * - Route
+     - 22
+     - 12
+   * - ECO
+     - 22
+     - 12
+
+The balance stage then swaps cells of paths still below its targets for twins of the same footprint, with the rules of the design review (cases 26 to 28 and 30): a swap is kept only if every net on the cell's pins stays 5% inside the slew and capacitance limits, it is timed in both modes, and its floors are relative to the stage's own timing of its start database. SLVT stays at most 28% of the cells, utilization within 2.5 points of 50% (base) and 55.5% (refit) with the spares counted, IR drop within 3%, and the clock pair within 10 ps at every corner.
+
+Sign-off and the metal-only trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision has its own configuration with the locked limits (``signoff/kokopu_srs_v2.toml``, ``signoff/kokopu_srs_north_v2.toml``). Its frozen table starts from that revision's 1.0 floorplan database, which holds the ports, pins and outline that 1.1 kept and takes two minutes to build, and keeps ports, pins, pin order and outline. Its goals are the margins: setup_slack_ns at least 0.010 and hold_slack_ns at least 0.005. A third configuration holds the refit to the base's ports, logic and pin order.
+
+Before release, each 2.0 final database takes a metal-only trial on a copy (``make metal-trial-base``, ``make metal-trial-north``). One spare buffer is put in series with the single load of a net within 15 um of it whose load has at least 300 ps of setup slack at SS. The three changed nets (the net, the buffer's new output net and the group's tie net) are routed by the ECO stage's rounds of release 1.1, which hold every other net as special wiring. The result is signed off with a configuration whose frozen table starts from the 2.0 final database and keeps base layers, logic, ports, pins and outline, with goals of no cell added, none moved and at most 20 nets routed again, and the clock pair is checked on its own extraction. Setup, hold and the pair are then read against the 2.0 database. If only a full reroute converges, the trial records the shift that it gives and the margins are restated from it.
+
+One ``make signoff`` from a clean checkout builds release 2.0: both revisions side by side to GDS with the heavy steps taking the lock in turn, their sign-off runs and own checks, the spare-cell check, and the comparison of the two. It should end within about six hours.

@@ -37,6 +37,11 @@ if {[info exists ::env(CHECK_MODE)]} {
   if {$unmatched} { puts [string trim $read_log] }
   if {$mode eq "shift"} {
     hold_scan_flops_in_shift
+    set spare_enables [get_pins -quiet spare_*/SE]
+    if {[llength $spare_enables]} {
+      # Spare flops keep their SE tied low, off the chains.
+      unset_case_analysis $spare_enables
+    }
   }
 
   utl::teeStringBegin

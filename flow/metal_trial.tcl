@@ -73,9 +73,13 @@ lassign $chosen buffer span net load slack
 
 # EDIT
 # The buffer leaves its group's tie net and takes the net's load on a new net. The three
-# nets lose their wires and are routed again; every other net keeps its own.
+# nets lose their wires and are routed again; every other net keeps its own. The database
+# refuses to change a dont_touch cell or net, so the buffer and the tie net are released for
+# the edit and held again after it.
 set input [$buffer findITerm A]
 set tie_net [$input getNet]
+$buffer setDoNotTouch 0
+$tie_net setDoNotTouch 0
 $input disconnect
 $input connect $net
 set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
@@ -83,6 +87,8 @@ $load disconnect
 set new_net [odb::dbNet_create $block "[$buffer getName]_trial"]
 $load connect $new_net
 [$buffer findITerm Y] connect $new_net
+$buffer setDoNotTouch 1
+$tie_net setDoNotTouch 1
 set changed [list $net $new_net $tie_net]
 foreach changed_net $changed {
   if {[$changed_net getWire] ne "NULL"} { odb::dbWire_destroy [$changed_net getWire] }

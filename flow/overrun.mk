@@ -142,24 +142,29 @@ overrun-north:
 # configuration), the two ECO databases' pins are compared and must give release 1.0's table,
 # the base ECO must miss the refit's utilization target, and a refit stitched by its own
 # locations must fail the logic check.
-overrun-compared:
+# Both revisions of a release: $(1) the base's build folder, $(2) the refit's, $(3) the refit's
+# logic configuration, $(4) the release, $(5) the broken copy that the logic check must refuse.
+define revisions_compared
 	@status=0; \
-	$(SIGNOFF) run signoff/kokopu_srs_north_overrun_logic.toml --only frozen \
-	  > $(NORTH_OVERRUN)/logs/frozen_logic.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(NORTH_OVERRUN)/logs/frozen_logic.log || status=1; \
-	grep -q '^SIGNOFF PARTIAL' $(NORTH_OVERRUN)/logs/frozen_logic.log || status=1; \
-	BASE_DB=$(BASE_OVERRUN)/6_final.odb REFIT_DB=$(NORTH_OVERRUN)/6_final.odb PIN_TABLE=$(NORTH_OVERRUN)/pin_comparison.rst \
+	$(SIGNOFF) run $(3) --only frozen > $(2)/logs/frozen_logic.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(2)/logs/frozen_logic.log || status=1; \
+	grep -q '^SIGNOFF PARTIAL' $(2)/logs/frozen_logic.log || status=1; \
+	BASE_DB=$(1)/6_final.odb REFIT_DB=$(2)/6_final.odb PIN_TABLE=$(2)/pin_comparison.rst \
 	  $(OPENROAD) flow/compare_pins.tcl 2>&1 | grep -E '^(FAIL|pins:)'; [ $${PIPESTATUS[0]} = 0 ] || status=1; \
-	if cmp -s $(NORTH_OVERRUN)/pin_comparison.rst doc/pin_comparison.rst; then \
-	  echo "pins: release 1.1's table equals doc/pin_comparison.rst"; \
+	if cmp -s $(2)/pin_comparison.rst doc/pin_comparison.rst; then \
+	  echo "pins: release $(4)'s table equals doc/pin_comparison.rst"; \
 	else \
-	  echo "pins: FAIL release 1.1's table differs from doc/pin_comparison.rst"; status=1; \
+	  echo "pins: FAIL release $(4)'s table differs from doc/pin_comparison.rst"; status=1; \
 	fi; \
 	for check in pin-comparison-bad check-utilization-revision-bad; do \
-	  $(MAKE) --no-print-directory BASE_BUILD=$(BASE_OVERRUN) NORTH_BUILD=$(NORTH_OVERRUN) $$check || status=1; \
+	  $(MAKE) --no-print-directory BASE_BUILD=$(1) NORTH_BUILD=$(2) $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan-insertion-bad || status=1; \
+	$(MAKE) --no-print-directory $(5) || status=1; \
 	exit $$status
+endef
+
+overrun-compared:
+	$(call revisions_compared,$(BASE_OVERRUN),$(NORTH_OVERRUN),signoff/kokopu_srs_north_overrun_logic.toml,1.1,scan-insertion-bad)
 
 # The refit's ECO edits with insertion points chosen by its own placement, which must fail the
 # logic check against the base's ECO database. The database is only edited, not routed.

@@ -131,7 +131,10 @@ if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
 }
 
 # FREE SPOTS
-# A group sits in one row, clear of macro halos, the pass-through columns and other groups.
+# A group takes two rows, about 3.5 um wide, so that it fits the 11 um channels between the
+# north macro columns, whose address and write data registers would be out of reach of any
+# group beside the channel. It stays clear of the macro halos, the pass-through columns and
+# other groups.
 set keepout 2.0
 set blocked [halo_boxes $block $keepout]
 foreach region [$block getRegions] {
@@ -177,21 +180,27 @@ foreach port {core_clk cfg_clk} {
   }
   dict set clock_nets $port $net
 }
-set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
+set upper_row {flop1 nand1 nor1 oai inv1 buf}
 set flops {core_clk 0 cfg_clk 0}
 set moved 0.0
 set cell_count 0
+set untouched {}
 dict for {group entry} $groups {
   set masters [list [list ${group}_tie [lindex $tie_low 0] -]]
   lappend masters {*}[dict get $entry cells]
-  set width 0.0
+  set halves {{} {}}
+  set widths {0.0 0.0}
   foreach cell $masters {
     set master [[ord::get_db] findMaster [lindex $cell 1]]
     if {$master eq "NULL"} {
       error "spares: no cell [lindex $cell 1]"
     }
-    set width [expr {$width + [$master getWidth] / double($dbu)}]
+    set role [string range [lindex $cell 0] [string length ${group}_] end]
+    set half [expr {$role in $upper_row}]
+    lset halves $half [concat [lindex $halves $half] [list $cell]]
+    lset widths $half [expr {[lindex $widths $half] + [$master getWidth] / double($dbu)}]
   }
+  set width [tcl::mathfunc::max {*}$widths]
   lassign [anchor_point {*}[dict get $entry anchor]] x y
   set row_y0 [expr {round(($y - $core_y0) / $row_height) * $row_height + $core_y0}]
   set site_x0 [expr {round(($x - $width / 2 - $core_x0) / $site_width) * $site_width + $core_x0}]
@@ -200,7 +209,7 @@ dict for {group entry} $groups {
     lassign $step distance dx dy
     set x0 [expr {$site_x0 + $dx * 1.08}]
     set y0 [expr {$row_y0 + $dy * $row_height}]
-    if {[spot_free [expr {$x0 - 1.0}] $y0 [expr {$x0 + $width + 1.0}] [expr {$y0 + $row_height}]]} {
+    if {[spot_free [expr {$x0 - 1.0}] $y0 [expr {$x0 + $width + 1.0}] [expr {$y0 + 2 * $row_height}]]} {
       set found 1
       break
     }
@@ -208,21 +217,27 @@ dict for {group entry} $groups {
   if {!$found} {
     error "spares: no free spot for $group near $x $y"
   }
-  set moved [expr {max($moved, hypot($x0 + $width / 2 - $x, $y0 - $y))}]
-  lappend blocked [list [expr {$x0 - 1.0}] [expr {$y0 - $row_height}] [expr {$x0 + $width + 1.0}] [expr {$y0 + 2 * $row_height}]]
+  set moved [expr {max($moved, hypot($x0 + $width / 2 - $x, $y0 + $row_height - $y))}]
+  lappend blocked [list [expr {$x0 - 1.0}] [expr {$y0 - $row_height}] [expr {$x0 + $width + 1.0}] [expr {$y0 + 3 * $row_height}]]
 
-  set y_dbu [expr {round($y0 * $dbu)}]
-  set orient [expr {[dict exists $row_orient $y_dbu] ? [dict get $row_orient $y_dbu] : "R0"}]
   set tie_net [odb::dbNet_create $block ${group}_lo]
-  set x_dbu [expr {round($x0 * $dbu)}]
-  foreach cell $masters {
-    lassign $cell name master_name clock
+  set placed {}
+  foreach half {0 1} {
+    set y_dbu [expr {round(($y0 + $half * $row_height) * $dbu)}]
+    set orient [expr {[dict exists $row_orient $y_dbu] ? [dict get $row_orient $y_dbu] : "R0"}]
+    set x_dbu [expr {round($x0 * $dbu)}]
+    foreach cell [lindex $halves $half] {
+      lappend placed [list {*}$cell $x_dbu $y_dbu $orient]
+      incr x_dbu [[[ord::get_db] findMaster [lindex $cell 1]] getWidth]
+    }
+  }
+  foreach cell $placed {
+    lassign $cell name master_name clock x_dbu y_dbu orient
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient $orient
     $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus PLACED
-    incr x_dbu [$master getWidth]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "CLK"} {
@@ -238,10 +253,16 @@ dict for {group entry} $groups {
       incr cell_count
     }
     if {![string match SDF* $master_name]} {
-      $inst setDoNotTouch 1
+      lappend untouched $inst
     }
   }
-  $tie_net setDoNotTouch 1
+  lappend untouched $tie_net
+}
+
+# The database refuses to connect a dont_touch cell, so the supply pins come first.
+global_connect
+foreach object $untouched {
+  $object setDoNotTouch 1
 }
 puts [format "spares: %d groups, %d cells, %d core_clk and %d cfg_clk flops, %d ties, largest shift to a free spot %.1f um" \
   [dict size $groups] $cell_count [dict get $flops core_clk] [dict get $flops cfg_clk] [dict size $groups] $moved]

@@ -9,7 +9,7 @@ V2_SETTINGS = RTL_FILES="$(OVERRUN_FILES)" DESIGN_FILE=$(OVERRUN)/design.json CA
   PLACE_SCRIPT=flow/place_v2.tcl MARGINS=flow/margins_v2.tcl \
   BALANCE_SCRIPT=flow/balance_v2.tcl BALANCE_EXTRA=constraints/shift.sdc \
   BASE_BUILD=$(V2_BASE) NORTH_BUILD=$(V2_NORTH) \
-  SIGNOFF_STAGES="final views final-clock-reports congestion-map spare-map" \
+  SIGNOFF_STAGES="final views spare-list-view final-clock-reports congestion-map spare-map" \
   BACKEND_CHECKS="check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair full-sweeps check-spares"
 V2_BASE_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_v2 BUILD_DIR=$(V2_BASE) REVISION=base \
   SIGNOFF_CONFIG=signoff/kokopu_srs_v2.toml PLACE_EXTRA=flow/spares.tcl $(V2_SETTINGS)
@@ -18,7 +18,11 @@ V2_NORTH_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_north_v2 BUILD_DI
   SIGNOFF_CONFIG=signoff/kokopu_srs_north_v2.toml SPARE_LIST=$(V2_BASE)/spares.txt \
   PLACE_EXTRA="flow/spares.tcl $(V2_BASE)/spares.txt" $(V2_SETTINGS)
 
-.PHONY: signoff ci-flow v2-base v2-north v2-compared v2-compared-when-final spare-name-bad release-1.0-inputs
+.PHONY: signoff ci-flow spare-list-view v2-base v2-north v2-compared v2-compared-when-final spare-name-bad release-1.0-inputs
+
+# The spare list goes out with the views, for the metal-only changes that it serves.
+spare-list-view: views
+	cp $(B)/spares.txt $(B)/views/spares.txt
 
 # ONE REVISION
 # Each 2.0 configuration's [frozen] start is its revision's 1.0 floorplan, which holds the
@@ -49,23 +53,7 @@ v2-north:
 # configuration), the two databases' pins give release 1.0's table, the base misses the refit's
 # utilization target, and a refit with one spare flop renamed fails the logic check.
 v2-compared:
-	@status=0; \
-	$(SIGNOFF) run signoff/kokopu_srs_north_v2_logic.toml --only frozen \
-	  > $(V2_NORTH)/logs/frozen_logic.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(V2_NORTH)/logs/frozen_logic.log || status=1; \
-	grep -q '^SIGNOFF PARTIAL' $(V2_NORTH)/logs/frozen_logic.log || status=1; \
-	BASE_DB=$(V2_BASE)/6_final.odb REFIT_DB=$(V2_NORTH)/6_final.odb PIN_TABLE=$(V2_NORTH)/pin_comparison.rst \
-	  $(OPENROAD) flow/compare_pins.tcl 2>&1 | grep -E '^(FAIL|pins:)'; [ $${PIPESTATUS[0]} = 0 ] || status=1; \
-	if cmp -s $(V2_NORTH)/pin_comparison.rst doc/pin_comparison.rst; then \
-	  echo "pins: release 2.0's table equals doc/pin_comparison.rst"; \
-	else \
-	  echo "pins: FAIL release 2.0's table differs from doc/pin_comparison.rst"; status=1; \
-	fi; \
-	for check in pin-comparison-bad check-utilization-revision-bad; do \
-	  $(MAKE) --no-print-directory BASE_BUILD=$(V2_BASE) NORTH_BUILD=$(V2_NORTH) $$check || status=1; \
-	done; \
-	$(MAKE) --no-print-directory spare-name-bad || status=1; \
-	exit $$status
+	$(call revisions_compared,$(V2_BASE),$(V2_NORTH),signoff/kokopu_srs_north_v2_logic.toml,2.0,spare-name-bad)
 
 SPARE_BAD := $(V2_NORTH)/bad_spare_name
 spare-name-bad:
