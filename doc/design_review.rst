@@ -1,7 +1,7 @@
 Design review
 =============
 
-The faults below were found in the plan before design work, by working concrete cases through the plan and the requirements; only faults that a case could show are kept. A second reading of the plan and the requirements later added five cases (rows 13 to 17), and the plan of release 1.1's overrun ECO was reviewed in the same way against the signed-off release 1.0 (rows 21 to 25). Every fix below is in the specification or the interface note, and each row names the test or run that covers it. A test that is not yet in place is marked as open.
+The faults below were found in the plan before design work, by working concrete cases through the plan and the requirements; only faults that a case could show are kept. A second reading of the plan and the requirements later added five cases (rows 13 to 17), the plan of release 1.1's overrun ECO was reviewed in the same way against the signed-off release 1.0 (rows 21 to 25), and the plan of release 2.0's respin against releases 1.0 and 1.1 (rows 29 and 31 to 35, with the notes on swap passes at the end). Every fix below is in the specification or the interface note, and each row names the test or run that covers it. A test that is not yet in place is marked as open.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,43 @@ The faults below were found in the plan before design work, by working concrete 
      - medium
      - The 1.0 sign-off runs move to ``make signoff-1.0``, and ``make signoff`` checks by checksum that the 1.0 final databases it rebuilt are release 1.0's (and signs off a revision again if not). The ECO routes only the changed nets, and the refit's relation to the base runs as a frozen-only check. Since the ECO's routing fell back to a full reroute, the lock that keeps two detailed routes apart for memory is taken by ``detailed_route`` alone (not by the global routing, repair and extraction around it), each revision's sign-off run starts at its GDS with the views, reports and own checks beside it, the 1.0 views follow the ECO, and the comparison of the two ECO databases runs beside the sign-off runs.
      - One ``make signoff`` from a clean checkout with its stage times and the lock's busy periods. R17's stage times gave an estimate of about 6 h 10 min with the lock as it was. R18, the release run on a clean clone of commit 44d4981: 18,862 s (5 h 14 min) at 14 routing threads, both 1.0 final databases release 1.0's by SHA-256 (no 1.0 sign-off run), and the lock busy without a gap from 54 minutes after the start to the end with six detailed routes (24 to 38 minutes each) and two sign-off runs (36 and 37 min); stage times and lock periods in the R18 record.
+   * - 29
+     - runs/ holds release 1.0's SHA-256 only, so a release run cannot show that it rebuilt release 1.1 exactly.
+     - medium
+     - The SHA-256 of both 1.1 final databases stands beside 1.0's (``runs/release_1.1.sha256``), and ``make signoff-1.1`` compares the ECO databases that it rebuilds with them.
+     - ``make release-1.1-sums``, the last step of ``make signoff-1.1``. The checksums are R18's (f4e497e5... base, c1d2cd51... refit), and a clean ``make signoff`` of commit 77bde6d on another machine of this kind gave the same two, so release 1.1 rebuilt alike on both machines.
+   * - 31
+     - About 100 spare groups bring 200 spare scan flops that are on no chain. The scan shift simulation fails on any scan flop off the chains, the floorplan check's chain rule fails on SE pins off scan_en, and the stitch puts every scan flop on a chain (in the refit it stops on flops with no place in the base's order).
+     - high
+     - Spare cells carry the prefix spare\_ and are inserted after the stitch. The scan shift simulation and the chain rule leave spare\_ flops out, and the spare-cell check holds their ties.
+     - Scan shift and the spare-cell check on both 2.0 final databases in ``make signoff``, and ``make check-spares-bad``, where a copy with one spare flop's SE left open must fail the spare-cell check (and a copy with one group removed).
+   * - 32
+     - Spare flops chosen per revision break the refit's logic against the base. The refit has 3,503 um2 less free area and its own placement, so a grid of its own gives spare flops of other names, counts or clocks, and frozen logic counts every register found only in one database. The scan order database of the refit is also 1.0's base, which lacks 1.1's 41 registers.
+     - high
+     - One spare list (names, cells and each flop's clock) is chosen on the base and placed by the refit, and the refit's chains take the 2.0 base's placed order.
+     - The refit's frozen-only logic check against the base (``signoff/kokopu_srs_north_v2_logic.toml``) in ``make signoff``, and ``make spare-name-bad``, where a refit with one spare flop renamed must fail it.
+   * - 33
+     - A 1.1 database as the frozen start puts 1.1 into the release run: make signoff builds only 2.0, so the 1.1 final databases are missing, and building them adds about 186 minutes of the memory lock.
+     - high
+     - Each 2.0 configuration's frozen start is its revision's 1.0 floorplan database, which holds the ports, pins and outline that 1.1 kept and takes about two minutes to build.
+     - frozen (ports, pins, pin order, outline) on both 2.0 databases in the release run, whose lock periods show no 1.1 stage.
+   * - 34
+     - Spare insertion and placement changes in the shared stage scripts change 1.0's stage keys, so ``make signoff-1.0`` places 1.0 again, and the 1.1 target then signs off the new 1.0 and runs its ECO on it instead of failing.
+     - high
+     - 2.0's changes live in scripts of their own (``flow/place_v2.tcl``, ``flow/spares.tcl``, ``flow/margins_v2.tcl``, ``flow/balance_v2.tcl``) or behind make variables that only the 2.0 targets set, and the 1.1 target stops when a 1.0 final database differs from release 1.0's checksums.
+     - ``make release-1.0-inputs``, the first step of ``make signoff``, checks every input of 1.0's stage keys against its SHA-256 at the release commit e4fdfe4 (``runs/release_1.0_inputs.sha256``). With the 2.0 changes in place every 1.0 and 1.0 refit stage key of the working copy equalled R18's. ``make release-sum-bad`` shows the 1.1 target's comparison failing on a 1.0 final database with one changed byte.
+   * - 35
+     - The margin is sized for a routing step that has never converged. Routing only the changed nets failed on 1.0 (R10, R12) and 1.1 (R15 to R17), and every full reroute moved slack by more than +10 ps, which a metal-only change cannot repair by swaps.
+     - high
+     - Before release each 2.0 database takes a metal-only trial: a spare buffer connected into one net with the logic unchanged, only the changed nets routed, frozen base_layers and logic, and a ceiling of 20 nets routed again. The margins and the clock pair are judged again after it. If only a full reroute converges, the trial records its shift and the margins are restated from it.
+     - ``make metal-trial-base`` and ``make metal-trial-north``: the trial's sign-off run of the logic, layout, deck and timing groups and its goals, and the clock pair on its own extraction, against the 2.0 database.
+
+Notes on threshold-voltage swap passes
+--------------------------------------
+
+Two drafts for a release 1.2, one of leakage recovery and margin by swaps and one of a 950 MHz grade, were reviewed against release 1.1 and dropped on their first findings. Four findings bind any pass that swaps cells for twins of another threshold voltage, and release 2.0's balance stage (``flow/balance_v2.tcl``) follows them.
+
+- 26. Leakage recovery cannot pay. The 16 SRAMs leak 16 x 128.9 uW, about 2.06 mW, at every corner by their Liberty, and the standard cells together about 0.2 mW at the typical corner. With every cell in RVT the total leakage falls by about 7%, under 0.3% of the 91.4 mW of R18. Leakage is therefore reported, not a goal, and no stage recovers it.
+- 27. An RVT driver can break the slew limit that no slack guard watches. At SS an RVT output transition is about 22% above LVT's at the same load, so a net at 282.8 ps (R18) reaches about 345 ps against 320, and nets with no timed path, such as the held scan enables, pass any slack guard. A swap is kept only if every net on the cell's pins stays 5% inside the slew and capacitance limits, read at SS and FF, and cells with no timed path keep their flavour unless a slew repair needs them.
+- 28. A swap pass steered by func slack can take shift below its margin. The base's worst shift path, core_rst_n to ``u_step_in.source[17][29]`` under a 1.0 ns bound, moved from +17.0 ps (R14) to +33.9 ps (R17) and +13.3 ps (R18). Every swap is timed in both modes, the shift mode in a second session with the scan enables held as the flow's shift reports hold them.
+- 30. The 950 MHz grade is out of reach by swaps alone. The refit's worst path, ``g_lane[1].u_lane.u_fma.s3_sign_product`` to ``s4_magnitude[41]``, was at +2.0 ps after the balance stage had given it 40 SLVT cells (R18N). At 1.052 ns it needs about 60 ps more, and an LVT to SLVT swap gains 15 to 20% of a cell's delay (NAND2xp5 22.0 to 18.8 ps, SDFHx1 clock to output 72.9 to 59.1 ps at SS). The same review found that the sign-off's power workload must run at the SDC's period within 1%, so a faster grade needs its bench period in the power workload, and that a swap stage must judge hold against its own timing of its start database, since the flow's extraction reads below the sign-off's (+3.1 against +4.5 ps in the base). The balance stage's floors are therefore relative to its own first timing of the ECO stage's database, and margin comes from placement and sizing, which is why the next release is a respin.
