@@ -28,8 +28,20 @@ proc with_margin {arguments option margin} {
   return [lreplace $arguments $index+1 $index+1 [expr {max($given, $margin)}]]
 }
 
+# The ECO stage's repair_design leaves the resizer timing every net by wire load models, so its
+# repair_timing found no setup violation where the extraction had read -34.5 ps (R19's base).
+# There the routed wires are extracted again ahead of each repair_timing, as a session that reads
+# the extraction first finds those paths (22 endpoints on the same database).
+set extract_first [expr {$stage_name eq "eco.tcl"}]
+
 rename repair_timing repair_timing_released
 proc repair_timing {args} {
+  if {$::extract_first} {
+    if {[info procs extract_routed] eq ""} {
+      error "margins: the ECO stage has no extract_routed"
+    }
+    extract_routed
+  }
   if {"-setup" in $args} {
     set args [with_margin $args -setup_margin [dict get $::margins setup]]
   }
