@@ -146,27 +146,27 @@ The faults below were found in the plan before design work, by working concrete 
      - About 100 spare groups bring 200 spare scan flops that are on no chain. The scan shift simulation fails on any scan flop off the chains, the floorplan check's chain rule fails on SE pins off scan_en, and the stitch puts every scan flop on a chain (in the refit it stops on flops with no place in the base's order).
      - high
      - Spare cells carry the prefix spare\_ and are inserted after the stitch. The scan shift simulation and the chain rule leave spare\_ flops out, and the spare-cell check holds their ties.
-     - Scan shift and the spare-cell check on both 2.0 final databases in ``make signoff``, and ``make check-spares-bad``, where a copy with one spare flop's SE left open must fail the spare-cell check (and a copy with one group removed).
+     - Scan shift and the spare-cell check on both 2.0 final databases in ``make signoff``, and ``make check-spares-bad``, where a copy with one spare flop's SE left open must fail the spare-cell check (and a copy with one group removed). R19: scan shift passed on both 2.0 databases with the 200 spare flops off the chains, and the spare-cell check passed on both (every register within 19.4 um of a complete group in the base, 19.1 um in the refit). On R19's base final database both broken copies failed as they must, by the scripts that ``make check-spares-bad`` runs (``spare_g050`` removed: ``FAIL group spare_g050 lacks 13 of 13 cells``; ``spare_g050_flop1`` with SE open: ``FAIL tie spare_g050_flop1/SE is unconnected``).
    * - 32
      - Spare flops chosen per revision break the refit's logic against the base. The refit has 3,503 um2 less free area and its own placement, so a grid of its own gives spare flops of other names, counts or clocks, and frozen logic counts every register found only in one database. The scan order database of the refit is also 1.0's base, which lacks 1.1's 41 registers.
      - high
      - One spare list (names, cells and each flop's clock) is chosen on the base and placed by the refit, and the refit's chains take the 2.0 base's placed order.
-     - The refit's frozen-only logic check against the base (``signoff/kokopu_srs_north_v2_logic.toml``) in ``make signoff``, and ``make spare-name-bad``, where a refit with one spare flop renamed must fail it.
+     - The refit's frozen-only logic check against the base (``signoff/kokopu_srs_north_v2_logic.toml``) in ``make signoff``, and ``make spare-name-bad``, where a refit with one spare flop renamed must fail it. R19: the refit placed the base's list (the two lists equal byte for byte) and took the base's chain order; the frozen-only run passed ports, logic and pin order (3 of 3), and the refit with ``spare_g000_flop0`` renamed failed it (``fail logic: 1 changes: spare_g000_flop9 (added)``).
    * - 33
      - A 1.1 database as the frozen start puts 1.1 into the release run: make signoff builds only 2.0, so the 1.1 final databases are missing, and building them adds about 186 minutes of the memory lock.
      - high
      - Each 2.0 configuration's frozen start is its revision's 1.0 floorplan database, which holds the ports, pins and outline that 1.1 kept and takes about two minutes to build.
-     - frozen (ports, pins, pin order, outline) on both 2.0 databases in the release run, whose lock periods show no 1.1 stage.
+     - frozen (ports, pins, pin order, outline) on both 2.0 databases in the release run, whose lock periods show no 1.1 stage. R19: frozen passed on both 2.0 databases against the 1.0 floorplans (4 of 4 items each), and no 1.1 stage ran; the release run is open.
    * - 34
      - Spare insertion and placement changes in the shared stage scripts change 1.0's stage keys, so ``make signoff-1.0`` places 1.0 again, and the 1.1 target then signs off the new 1.0 and runs its ECO on it instead of failing.
      - high
      - 2.0's changes live in scripts of their own (``flow/place_v2.tcl``, ``flow/spares.tcl``, ``flow/margins_v2.tcl``, ``flow/balance_v2.tcl``) or behind make variables that only the 2.0 targets set, and the 1.1 target stops when a 1.0 final database differs from release 1.0's checksums.
-     - ``make release-1.0-inputs``, the first step of ``make signoff``, checks every input of 1.0's stage keys against its SHA-256 at the release commit e4fdfe4 (``runs/release_1.0_inputs.sha256``). With the 2.0 changes in place every 1.0 and 1.0 refit stage key of the working copy equalled R18's. ``make release-sum-bad`` shows the 1.1 target's comparison failing on a 1.0 final database with one changed byte.
+     - ``make release-1.0-inputs``, the first step of ``make signoff``, checks every input of 1.0's stage keys against its SHA-256 at the release commit e4fdfe4 (``runs/release_1.0_inputs.sha256``). With the 2.0 changes in place every 1.0 and 1.0 refit stage key of the working copy equalled R18's. ``make release-sum-bad`` shows the 1.1 target's comparison failing on a 1.0 final database with one changed byte. Both checks were run in the working copy with the 2.0 changes in place: the inputs passed and the changed byte failed.
    * - 35
      - The margin is sized for a routing step that has never converged. Routing only the changed nets failed on 1.0 (R10, R12) and 1.1 (R15 to R17), and every full reroute moved slack by more than +10 ps, which a metal-only change cannot repair by swaps.
      - high
      - Before release each 2.0 database takes a metal-only trial: a spare buffer connected into one net with the logic unchanged, only the changed nets routed, frozen base_layers and logic, and a ceiling of 20 nets routed again. The margins and the clock pair are judged again after it. If only a full reroute converges, the trial records its shift and the margins are restated from it.
-     - ``make metal-trial-base`` and ``make metal-trial-north``: the trial's sign-off run of the logic, layout, deck and timing groups and its goals, and the clock pair on its own extraction, against the 2.0 database.
+     - ``make metal-trial-base`` and ``make metal-trial-north``: the trial's sign-off run of the logic, layout, deck and timing groups and its goals, and the clock pair on its own extraction, against the 2.0 database. Open: only the edit has run so far, on R19's base (``spare_g000_buf`` put before the load ``_114940_/C`` of net ``_008849_``, 311.4 ps of setup slack at SS, 3.6 um of span); the routing, its sign-off and the refit's trial have not run.
 
 Notes on threshold-voltage swap passes
 --------------------------------------

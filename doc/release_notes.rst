@@ -1,6 +1,38 @@
 Kokopu-SRS release notes
 ========================
 
+Release 2.0 (in development)
+----------------------------
+
+Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It is a drop-in for release 1.1: function, ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are unchanged, and the GDS, netlist and views are new (integration note, section Release 2.0). It has not had its release run, so it is not released.
+
+What 2.0 changes
+~~~~~~~~~~~~~~~~
+
+- ``make signoff`` now builds release 2.0. It first checks every input of release 1.0's stage keys against its checksum at release 1.0, then builds both revisions from the patched sources with the 1.0 synthesis script and the 1.0 flow's stages, with placement by ``flow/place_v2.tcl`` (spare cells after the scan stitch, ``flow/spares.tcl``), the 1.0 tree, route and ECO scripts under 2.0's repair margins (``flow/margins_v2.tcl``), and 2.0's balance stage (``flow/balance_v2.tcl``, which times every swap in func and shift and keeps nets 5% inside the slew and capacitance limits). Only the 2.0 targets set these, and 1.0's stage keys are unchanged.
+- The refit takes the base's spare list and chain order, so both revisions are one logic; ``signoff/kokopu_srs_north_v2_logic.toml`` holds it, and ``make spare-name-bad`` shows it failing on a refit with one spare flop renamed.
+- Each 2.0 configuration's frozen start is its revision's 1.0 floorplan database, so the release run builds no 1.1 stage.
+- The spare-cell check (``flow/check_spares.tcl``) runs on both revisions in ``make signoff``, and ``make check-spares-bad`` shows it failing on a database with a group removed and on one with a spare flop's SE left open. The scan shift simulation and the floorplan check leave spare flops out.
+- ``make metal-trial-base`` and ``make metal-trial-north`` put one spare buffer into one net of a copy of each final database, route only the changed nets by the ECO stage's rounds of release 1.1, and sign the result off against the 2.0 database with frozen base layers and logic and at most 20 nets routed again.
+- ``make signoff-1.1`` builds release 1.1 as released and stops if a 1.0 final database is not release 1.0's. CI's flow is now 2.0's base through global placement.
+
+Figures of the development run R19
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R19 (``runs/r19_respin.rst``) built both revisions stage by stage in the working copy from the flow of commit 5e3e8a5 and ran both whole sign-off runs with ``--record``.
+
+- Base: ``SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``. Setup +16.0 ps (func) and +139.8 ps (shift) at SS, hold +6.4 ps at FF, so both margins are met (release 1.1: +4.4 and +4.5 ps). IR drop 1.15% at 91.95 mW, of which the power check gives 40.75 mW internal, 8.89 mW switching, 2.31 mW leakage, 12.96 mW in the clock network and 60.48 mW in the macros. Every project check passed, with utilization 50.5% and SLVT 4.3%, the clock pair within 8.8 ps, and the spare-cell check with every register within 19.4 um of a group.
+- Refit: ``SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 27 passed; failed: electrical, goals; not applicable: antenna, rebuilt, levels, faults, record``. Setup +9.9 ps (func) and +72.1 ps (shift) at SS, 0.1 ps short of the margin, and hold +7.5 ps at FF. Electrical failed with 15 to 17 pins over the slew limit at every corner (worst 349.1 ps at FF against 320 ps), on scan enable leaves of the device evaluator's table. Every project check passed, with utilization 56.3% and SLVT 4.4%, the clock pair within 7.1 ps, and every register within 19.1 um of a spare group.
+- Both: the refit's frozen-only logic check against the base passed with the spare cells in both, the pin comparison gave release 1.0's table unchanged, and each broken copy failed as it must.
+
+Open items
+~~~~~~~~~~
+
+- The refit's setup margin and slew misses stand in ``signoff/pending`` after one attempt. Both come from repairs that judged wires by estimates: the ECO stage's repair_design left its timing repair on wire load models, so it found no setup violation, and its slew margin of 20% on global routes did not cover the final scan enable wires. The ECO stage now extracts the routed wires again before each timing repair, and the route and ECO stages keep 35% of slew margin. Neither fix has been through a build yet.
+- The metal-only trial of both revisions: only the edit has run, on R19's base. Whether the changed nets route alone, and what the trial costs the margins and the clock pair, stays open.
+- The release run of 2.0 from a clean clone beside the locked files, and ``make backend-checks-bad`` on the 2.0 databases.
+- The items of releases 1.1 and 1.0 below that concern the design (cell count against the plan, the bench's step-count wrap) stay open in 2.0.
+
 Release 1.1
 -----------
 
@@ -12,7 +44,7 @@ What 1.1 changes
 - The RTL change is ``eco/overrun/overrun.patch``, which ``make`` applies to a copy under ``build/overrun``, with the model and the bench. rtl/, tb/ and model/ still hold release 1.0 and build its databases unchanged.
 - The patched bench adds the run overrun and passes every run of release 1.0 with the new ID. CI runs the patched design's bench, coverage and mutants beside release 1.0's.
 - The ECO stage (``flow/eco_overrun.sh`` and the scripts it calls) changes each revision's 1.0 final database by new cells and changed connections only, moves no 1.0 cell, and routes every signal net again (``ECO_ROUTE=full``, the fallback of the specification, section Release 1.1). Routing only the changed nets (``ECO_ROUTE=changed``) stays in the stage but did not converge (records R15 and R16).
-- ``make signoff`` now builds release 1.1. It rebuilds the 1.0 stages of both revisions, compares their final databases with release 1.0's by SHA-256 (``runs/release_1.0.sha256``, signing a revision off again if they differ), makes both ECOs and signs them off. Release 1.0's own two-revision run is ``make signoff-1.0``.
+- ``make signoff-1.1`` builds release 1.1 (it was ``make signoff`` until release 2.0). It rebuilds the 1.0 stages of both revisions, compares their final databases with release 1.0's by SHA-256 (``runs/release_1.0.sha256``) and stops on a difference (until release 2.0 it signed such a revision off again), makes both ECOs and signs them off, and compares the ECO databases with release 1.1's SHA-256 (``runs/release_1.1.sha256``). Release 1.0's own two-revision run is ``make signoff-1.0``.
 
 - ``make signoff`` takes the lock for each detailed route and each whole sign-off run only, and runs the views, reports, own checks and the comparison of the two ECO databases beside the sign-off runs (``flow/heavy_lock.tcl``, ``flow/heavy.sh``).
 
@@ -20,6 +52,72 @@ Figures of the release run R18
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 R18 (``runs/r18_release_run.rst``) took 18,862 s (5 h 14 min), exit status 0. Both 1.0 final databases had release 1.0's SHA-256, so neither was signed off again at 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Base ECO, R18
+     - Refit ECO, R18N
+   * - core_clk 900 MHz at SS with 5% OCV, sign-off parasitics
+     - +4.4 ps (func), +13.3 ps (shift)
+     - +2.0 ps (func), +87.0 ps (shift)
+   * - Hold at FF, every mode
+     - +4.5 ps (``u_sequencer.fetching`` to the new ``events_previous[4]``, scan input)
+     - +4.9 ps (``u_vector_net.read_data[108]`` to ``read_data[77]``, scan input)
+   * - cfg_clk (core_clk / 2) and fab_clk 1.0 GHz
+     - every path of both clocks within the figures above
+     - every path of both clocks within the figures above
+   * - core_clk and cfg_clk balanced (at most 10 ps apart)
+     - -3.5 / +2.6 / +7.1 ps at SS / TT / FF
+     - -0.0 / +2.5 / +1.3 ps
+   * - Slew, capacitance, port buffers
+     - pass; worst slew 282.8 ps at SS against 320
+     - pass; worst slew 315.6 ps at SS
+   * - Clocks (skew, clock pin slew, port skew)
+     - pass; skew 56.4 ps, clock pin slew 34.0 ps
+     - pass; skew 49.8 ps, clock pin slew 43.1 ps
+   * - Quiet step at most 340 cycles; pass at most 330
+     - 324; 321
+     - same RTL
+   * - Bench, coverage, mutants of the patched design
+     - pass; 99.26% lines, 98.27% branches; 96.7% and 80% of mutants caught
+     - same RTL
+   * - Equivalence with the patched netlist, RTL match, gate-level simulation
+     - pass
+     - pass
+   * - No 1.0 cell moved; [frozen] ports, pin order, outline, placement
+     - pass: 0 moved, 540 added, the 71 listed removed, 4 resized (the balance stage's swaps)
+     - pass: 0 moved, 553 added, the 71 listed removed, 48 resized (the balance stage's swaps)
+   * - Cells added, removed (at most 1,014, 507)
+     - 540, 71
+     - 553 (17 of them scan data buffers), 71
+   * - Nets routed again (at most 2,028)
+     - 69,011: open (``signoff/pending``)
+     - 78,583: open
+   * - Routing, DRC, LVS
+     - pass: 0 router violations, opens and shorts; 0 DRC violations on the deck's 258 rules; LVS traced to the cells' pins
+     - pass, as for the base
+   * - IR drop at most 3% per rail; power
+     - 0.82% (5.75 mV); 91.4 mW
+     - 1.07% (7.52 mV); 91.8 mW
+   * - Die area (at most 44,440 um2; refit also 40,910 um2)
+     - 44,433 um2
+     - 40,904 um2
+   * - Utilization within 2.5 points of 50% (refit 55.5%)
+     - 49.9%
+     - 55.6%
+   * - SLVT at most 28% of cells
+     - 4.3% of 129,967
+     - 4.3% of 130,379
+   * - Own checks: scan shift, four-state, SRAM hold, full sweeps
+     - pass (chain 4 now 2,524 flops, chain 6 536; SRAM hold at least 7.8 ps)
+     - pass, the base's eight chains (SRAM hold at least 9.6 ps)
+   * - Views read back, Liberty model against the block's timing
+     - pass; within 0.44 ps of 2,474 port figures
+     - pass; within 0.48 ps
+
+The SHA-256 of both 1.1 final databases is in ``runs/release_1.1.sha256`` (f4e497e5... base, c1d2cd51... refit), and ``make signoff-1.1`` compares the ECO databases that it rebuilds with them. A clean ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of commit 77bde6d on another machine of this kind, with the locked files beside the clone, gave the same two checksums, both 1.0 final databases with release 1.0's, ``SIGNOFF OPEN`` for both ECO configurations with 28 checks passed (lock passed there), every own check and the pin comparison passing, in 20,236 s (5 h 37 min). Release 1.1 therefore rebuilds alike on both machines.
 
 - Base: ``SIGNOFF OPEN kokopu_srs_overrun (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record``. Setup +4.4 ps (func) and +13.3 ps (shift) at SS, hold +4.5 ps at FF, 0 pins over the slew limit (worst 282.8 ps), skew 56.4 ps, 0 router and DRC violations, LVS, equivalence, bench, coverage and mutants pass; 540 cells added, 71 removed, 0 moved, 4 resized; nets_rerouted 69,011 against 2,028 (open). IR drop 0.82% at 91.4 mW. Every project check passed: utilization 49.9%, SLVT 4.3%, the clock pair at -3.5 / +2.6 / +7.1 ps at SS / TT / FF, scan shift, four-state, SRAM hold, full sweeps, and the views read back within 0.44 ps.
 - Refit: ``SIGNOFF OPEN kokopu_srs_north_overrun (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record``. Its ECO and final databases are byte for byte those of the development run R17bN, and so are its figures: setup +2.0 ps (func) and +87.0 ps (shift) at SS, hold +4.9 ps at FF, 0 pins over the slew limit (worst 315.6 ps), 553 cells added (17 of them scan data buffers), 71 removed, 0 moved, 48 resized; nets_rerouted 78,583 (open); IR drop 1.07% at 91.8 mW. Every project check passed, utilization 55.6% against 55.5%, the clock pair at -0.0 / +2.5 / +1.3 ps, and the views read back within 0.48 ps.

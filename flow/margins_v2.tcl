@@ -1,6 +1,6 @@
 # REPAIR MARGINS OF RELEASE 2.0
-# Runs one of release 1.0's stage scripts (MARGIN_STAGE) with release 2.0's setup and hold
-# margins on each repair_timing call, so that the script itself, and with it 1.0's stage key,
+# Runs one of release 1.0's stage scripts (MARGIN_STAGE) with release 2.0's margins on each
+# repair_timing and repair_design call, so that the script itself, and with it 1.0's stage key,
 # stays as released. A call's own margin stands where it is the larger.
 #
 # Release 2.0 needs +10 ps of setup at SS and +5 ps of hold at FF after the balance stage.
@@ -8,10 +8,15 @@
 # worst setup path by up to 12 ps and hold by up to 16 ps in release 1.0 (R13N, R14 records),
 # so each repair ahead of it aims at the target plus that shift.
 set margin_stage $::env(MARGIN_STAGE)
+#
+# The slew and capacitance margins of the route and ECO stages' repair_design rise from 25 and
+# 20% (route) and 20 and 15% (ECO) to 35 and 25%, because R19N's sign-off found 15 to 17 pins up
+# to 9% over the slew limit after the ECO's last repair at 20%, on scan enable leaves whose
+# final wires came out longer than their global routes.
 set stage_margins {
   clock.tcl {setup 15 hold 15}
-  route.tcl {setup 22 hold 12}
-  eco.tcl   {setup 22 hold 12}
+  route.tcl {setup 22 hold 12 slew 35 cap 25}
+  eco.tcl   {setup 22 hold 12 slew 35 cap 25}
 }
 set stage_name [file tail $margin_stage]
 if {![dict exists $stage_margins $stage_name]} {
@@ -33,6 +38,16 @@ proc with_margin {arguments option margin} {
 # There the routed wires are extracted again ahead of each repair_timing, as a session that reads
 # the extraction first finds those paths (22 endpoints on the same database).
 set extract_first [expr {$stage_name eq "eco.tcl"}]
+
+rename repair_design repair_design_released
+proc repair_design {args} {
+  if {[dict exists $::margins slew]} {
+    set args [with_margin $args -slew_margin [dict get $::margins slew]]
+    set args [with_margin $args -cap_margin [dict get $::margins cap]]
+  }
+  puts "margins: repair_design $args"
+  uplevel 1 [list repair_design_released {*}$args]
+}
 
 rename repair_timing repair_timing_released
 proc repair_timing {args} {

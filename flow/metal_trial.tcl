@@ -17,11 +17,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CHOICE
-# The net drives one load within reach of a spare buffer, and the load's setup slack at SS
-# is large enough that a buffer and a few microns of wire cannot use it up. Clock, scan and
-# spare nets are left out.
+# The net drives one load within reach of a spare buffer, on a timed path whose setup slack at
+# SS is large enough that a buffer and a few microns of wire cannot use it up. An untimed load
+# reads an infinite slack and would show nothing of the change. Clock, scan and spare nets are
+# left out.
 set reach 15.0
 set slack_floor 300.0
+set slack_ceiling 2000.0
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
@@ -55,8 +57,8 @@ foreach name $buffers {
     set span [expr {[distance $here [centre [$load getInst]]] + [distance $here [centre [$driver getInst]]]}]
     if {$span > 2 * $reach} continue
     set pin [get_pins [string cat [[$load getInst] getName] / [[$load getMTerm] getName]]]
-    set slack [expr {1e12 * [get_property $pin slack_max]}]
-    if {$slack < $slack_floor} continue
+    set slack [get_property $pin slack_max]
+    if {$slack < $slack_floor || $slack > $slack_ceiling} continue
     if {![llength $best] || $span < [lindex $best 0]} {
       set best [list $span $net $load $slack]
     }

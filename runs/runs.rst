@@ -265,8 +265,26 @@ Runs
      - 0
      - 0 (routing, DRC and LVS pass)
      - 17,211 (sign-off's cell area)
+   * - R19
+     - 5e3e8a5
+     - release 2.0's base in the working copy: the patched sources through the 1.0 flow's stages with spare cells and the 2.0 margins and balance stage, whole sign-off run with --record: SIGNOFF PASS (29 passed); every own check passed, the spare-cell check included
+     - +16.0 ps (SS, sign-off); shift +139.8 ps
+     - 0
+     - +6.4 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,374 (sign-off's cell area)
+   * - R19N
+     - 5e3e8a5
+     - release 2.0's refit, the part of R19 that places the base's spare list in the refit's outline: whole sign-off run with --record: SIGNOFF FAIL (27 passed; electrical: 15 to 17 pins over the slew limit, worst 349.1 ps at FF; goals: setup 0.009852 against 0.010), both in signoff/pending; every own check passed
+     - +9.9 ps (SS, sign-off); shift +72.1 ps
+     - 0
+     - +7.5 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,455 (sign-off's cell area)
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R14's and R14N's main figures, and R18's and R18N's for the two ECO configurations (R17's and R17bN's before; R15's failed run is not recorded), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R14's and R14N's main figures, R18's and R18N's for the two ECO configurations, and R19's and R19N's for the two 2.0 configurations (R17's and R17bN's before; R15's failed run is not recorded), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.

@@ -2,54 +2,55 @@
 
 Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics simulator for hardware-in-the-loop test. Each simulation step it solves the nodal equations of a 32-node converter subcircuit whose diodes and IGBTs are two-region piecewise-linear devices, re-evaluates every device's region, and repeats until the region pattern settles or an iteration cap is reached. The inverse of the conductance matrix is kept in FP32, and each region change is applied as a rank-one update. The tile is one flat ASAP7 block, `kokopu_srs`, at 900 MHz with 16 SRAM macros: four solve lanes with a fused multiply-add and three banks each, a device evaluator, an element unit for the inductor and capacitor companions, a probe buffer, a step sequencer, an AXI4-Lite host port, and a two-stage fabric pass-through on its own clock.
 
-![Base revision with release 1.1's ECO cells in red (R18)](runs/layout_overrun_eco_r18.png)
+![Base revision of release 2.0 with its spare cells marked, gates and ties in cyan and flops in magenta (R19)](runs/layout_v2_spares_r19.png)
 
-![Refit (north) with release 1.1's ECO cells in red (R18N)](runs/layout_north_overrun_eco_r18.png)
+![Refit (north) of release 2.0 with its spare cells marked (R19N)](runs/layout_north_v2_spares_r19.png)
 
-## Targets and results
+## Releases
 
-**Release 1.0 is signed off. Release 1.1 passed every sign-off check in its release run but one goal, nets_rerouted, which stays open: its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`.** The release run R18 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of commit 44d4981 with an empty build folder and an empty HOME (`runs/r18_release_run.rst`). It rebuilt both revisions of release 1.0, whose final databases came out byte for byte release 1.0's, made both ECOs and signed them off in 18,862 s (5 h 14 min):
+**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0 is in development and is not signed off: its first build, R19, is below.**
 
-- Base: `SIGNOFF OPEN kokopu_srs_overrun (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record`
-- Refit: `SIGNOFF OPEN kokopu_srs_north_overrun (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record`
+| Release | What it is | Rebuilt by | State |
+| --- | --- | --- | --- |
+| 1.0 | Both revisions, base and refit (north), from rtl/ | `make signoff-1.0` | signed off (R14, commit e4fdfe4) |
+| 1.1 | 1.0 with the step deadline, as an ECO on each 1.0 final database | `make signoff-1.1` | `SIGNOFF OPEN` on nets_rerouted (R18, commit 44d4981); final databases in `runs/release_1.1.sha256` |
+| 2.0 | 1.1's design placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | in development (R19, this page) |
 
-`lock` is not applicable in the release run only because the clean clone stood in a folder without the locked limits beside it; on the same commit in our working copy the lock check passed for both configurations. nets_rerouted (nets routed again, at most 2,028) is open because the ECO routes every signal net again: routing only the changed nets did not converge in two attempts of different method (R15 and R16: nets held as special wiring; R17: removing the wires of each net that DRT-1231 names), and the pending row in `signoff/pending` gives the figures. Every project check passed on both ECO databases, and the two ECO databases' comparison passed.
+Release 2.0 changes nothing at the block's boundary. Its function and ID (0x53525302) are release 1.1's, and every port, pin shape and coordinate, both outlines, the clocks, port budgets, power pins and keep-outs are those of releases 1.0 and 1.1, so it drops into a 1.1 floorplan. Its GDS, netlist and views are new, and each revision carries 100 groups of spare cells (1,200 cells: scan flops on ungated clock leaves, NAND2, NOR2, AOI22, OAI22, XOR2, inverters and a buffer, inputs tied, outputs free) with every register within 30 um of a group, for later changes in metal alone (integration note, section Release 2.0). Such a change can neither resize nor swap a cell, so 2.0 targets a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0).
 
-Release 1.1 adds a step deadline: DEADLINE at 0x0038, STATUS and IRQ_ENABLE bit 6 (OVERRUN) and frame header bit 51, with ID 0x53525302 (interface note, sections Step deadline and Changes from release 1.0). Nothing at the ports, pins, outlines, clocks or views' boundary changes: for the integrator, the 1.1 views of a revision replace its 1.0 views one for one, and software sees the new register and irq bit (integration note, section Release 1.1). It is made as an ECO on each revision's 1.0 final database: the RTL, model and bench change is `eco/overrun/overrun.patch`, applied by make to a copy, and the ECO stage (`flow/eco_overrun.sh`) adds 41 scan registers and 466 gates from the patched synthesis by function, removes the 71 gates of the old cones, and moves no 1.0 cell (specification, section Release 1.1).
+## Release 2.0: R19
 
-### Release 1.1 (R18 and R18N, commit 44d4981)
+R19 (`runs/r19_respin.rst`) built both revisions of 2.0 stage by stage in our working copy from the flow of commit 5e3e8a5, at eight threads (14 for detailed routing), and ran each whole sign-off run with `--record` and the project's own checks. It is a development run, not the release run, which is one `make signoff` from a clean clone.
 
-| Target | Base ECO, R18 | Refit ECO, R18N |
+| Target | Base, R19 | Refit, R19N |
 | --- | --- | --- |
-| core_clk 900 MHz at SS with 5% OCV, sign-off parasitics | +4.4 ps (func), +13.3 ps (shift) | +2.0 ps (func), +87.0 ps (shift) |
-| Hold at FF, every mode | +4.5 ps (`u_sequencer.fetching` to the new `events_previous[4]`, scan input) | +4.9 ps (`u_vector_net.read_data[108]` to `read_data[77]`, scan input) |
-| cfg_clk (core_clk / 2) and fab_clk 1.0 GHz | every path of both clocks within the figures above | every path of both clocks within the figures above |
-| core_clk and cfg_clk balanced (at most 10 ps apart) | -3.5 / +2.6 / +7.1 ps at SS / TT / FF | -0.0 / +2.5 / +1.3 ps |
-| Slew, capacitance, port buffers | pass; worst slew 282.8 ps at SS against 320 | pass; worst slew 315.6 ps at SS |
-| Clocks (skew, clock pin slew, port skew) | pass; skew 56.4 ps, clock pin slew 34.0 ps | pass; skew 49.8 ps, clock pin slew 43.1 ps |
+| core_clk 900 MHz at SS with 5% OCV, sign-off parasitics; margin at least +10 ps | +16.0 ps (func), +139.8 ps (shift): pass | +9.9 ps (func), +72.1 ps (shift): misses the margin by 0.1 ps (open) |
+| Hold at FF, every mode; margin at least +5 ps | +6.4 ps (scan hops inside the vector net): pass | +7.5 ps: pass |
+| core_clk and cfg_clk balanced (at most 10 ps apart) | -7.2 / +3.0 / +8.8 ps at SS / TT / FF | -6.8 / +2.2 / +7.1 ps |
+| Slew, capacitance, port buffers; clocks | pass; skew 64.5 ps, clock pin slew 36.2 ps | fail: 15 pins over the slew limit at SS, 17 at FF (worst 349.1 ps at FF, scan enable leaves of the device evaluator's table); clocks pass (open) |
 | Quiet step at most 340 cycles; pass at most 330 | 324; 321 | same RTL |
-| Bench, coverage, mutants of the patched design | pass; 99.26% lines, 98.27% branches; 96.7% and 80% of mutants caught | same RTL |
-| Equivalence with the patched netlist, RTL match, gate-level simulation | pass | pass |
-| No 1.0 cell moved; [frozen] ports, pin order, outline, placement | pass: 0 moved, 540 added, the 71 listed removed, 4 resized (the balance stage's swaps) | pass: 0 moved, 553 added, the 71 listed removed, 48 resized (the balance stage's swaps) |
-| Cells added, removed (at most 1,014, 507) | 540, 71 | 553 (17 of them scan data buffers), 71 |
-| Nets routed again (at most 2,028) | 69,011: open (`signoff/pending`) | 78,583: open |
-| Routing, DRC, LVS | pass: 0 router violations, opens and shorts; 0 DRC violations on the deck's 258 rules; LVS traced to the cells' pins | pass, as for the base |
-| IR drop at most 3% per rail; power | 0.82% (5.75 mV); 91.4 mW | 1.07% (7.52 mV); 91.8 mW |
+| Bench, coverage, mutants, equivalence, RTL match, gate-level simulation | pass | pass |
+| [frozen] ports, pins, pin order and outline of the 1.0 floorplan | pass | pass |
+| Routing, DRC, LVS | pass: 0 router violations, 0 DRC violations | pass: 0 router violations, 0 DRC violations |
+| IR drop at most 3% per rail; power | 1.15% (8.02 mV); 91.95 mW | 1.29% (9.05 mV); 92.69 mW |
 | Die area (at most 44,440 um2; refit also 40,910 um2) | 44,433 um2 | 40,904 um2 |
-| Utilization within 2.5 points of 50% (refit 55.5%) | 49.9% | 55.6% |
-| SLVT at most 28% of cells | 4.3% of 129,967 | 4.3% of 130,379 |
-| Own checks: scan shift, four-state, SRAM hold, full sweeps | pass (chain 4 now 2,524 flops, chain 6 536; SRAM hold at least 7.8 ps) | pass, the base's eight chains (SRAM hold at least 9.6 ps) |
-| Views read back, Liberty model against the block's timing | pass; within 0.44 ps of 2,474 port figures | pass; within 0.48 ps |
+| Utilization within 2.5 points of 50% (refit 55.5%), spares counted | 50.5% | 56.3% |
+| SLVT at most 28% of cells | 4.3% of 131,499 | 4.4% of 132,206 |
+| Spare cells: 100 complete groups, ties, free outputs, every register within 30 um | pass; largest distance 19.4 um | pass; largest distance 19.1 um |
+| Own checks: scan shift, four-state, SRAM hold, full sweeps | pass (SRAM hold at least 12.0 ps) | pass, the base's eight chains (SRAM hold at least 10.0 ps) |
+| Views read back, Liberty model against the block's timing | pass; within 0.43 ps of 2,474 port figures | pass; within 0.54 ps |
+| Sign-off verdict | `SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` | `SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 27 passed; failed: electrical, goals; not applicable: antenna, rebuilt, levels, faults, record` (setup_slack_ns 0.009852 against at least 0.010; slew) |
 
-Every figure comes from R18's `make signoff`: the sign-off command's figures from its run with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. The refit's ECO and final databases are byte for byte those of the development run R17bN. The two ECO databases' comparison passed: the refit's frozen-only run against the base's ECO (ports, logic and pin order), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must.
+Every figure comes from R19: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. The comparison of the two 2.0 databases passed: the refit's frozen-only run against the base (ports, logic and pin order, spare cells included), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must, a refit with one spare flop renamed among them.
 
-What is open in 1.1: nets_rerouted (above); thin margins (base setup +4.4 ps and hold +4.5 ps, refit setup +2.0 ps; each full reroute gives the 1.0 paths new wires); the release run's time, 18,862 s (5 h 14 min) on this machine against about six hours (R18 record). After the release run, nine broken-input checks of `make backend-checks-bad` (SLVT, scan shift, SRAM hold, clock pair, five view read-backs) each failed as expected on both ECO databases; its floorplan and RTL cases have no ECO form and were not run on them. Earlier runs of release 1.1: R15 to R17 (`runs/r15_overrun_eco.rst` to `runs/r17_overrun_eco.rst`).
+What is open in 2.0:
 
-### Release 1.0 (R14, commit e4fdfe4)
+- The refit's setup margin (+9.9 ps against +10 ps) and 15 to 17 pins over the slew limit (worst 349.1 ps at FF), both in `signoff/pending` after one attempt. Both come from repairs that judged wires by estimates; the ECO stage now extracts the routed wires again before its timing repair, and the route and ECO stages keep 35% of slew margin (record R19). Neither fix has been through a build yet.
+- The metal-only trial: only its edit has run (on R19's base). Its routing, sign-off and the refit's trial are open, and with them whether a metal-only change routes only its own nets and what it costs the margins.
+- The release run: one `make signoff` from a clean clone beside the locked files, which must end `SIGNOFF PASS` for both revisions within about six hours. R19 took about 5 h 15 min from the start of placement to the refit's sign-off verdict, with helper sessions and a CI run on the machine beside it.
+- `make backend-checks-bad` on the 2.0 databases (the spare-cell check's two broken copies did fail on R19's base).
 
-Release 1.0's run R14 was one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (now `make signoff-1.0`) on a clean checkout of commit e4fdfe4 with an empty build folder. It ended `SIGNOFF PASS kokopu_srs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS kokopu_srs_north: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, every project check passed on both, and the pin comparison passed. Its table of targets and results, and its pictures (`runs/layout_routed.png`, `runs/layout_north_routed.png`), are in `doc/release_notes.rst` and `runs/r14_release_run.rst`.
-
-LANES is 4. At the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units. On the RTL of commit 43a66ea the same synthesis gave 122,320 cells at LANES = 4 and 106,625 at LANES = 2 (R01). Two lanes would come nearer 50,000, but they halve the solve rate and give 577-cycle quiet steps, which miss the specification's 340-cycle step bound. We therefore keep four lanes, and the cell count stays open against the plan (120,255 cells at the patched synthesis). Nothing was padded or left out to move the count.
+Release 1.1's figures (R18) and release 1.0's (R14) are in `doc/release_notes.rst` and their run records. LANES is 4: at the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units, and two lanes would halve the solve rate and miss the specification's 340-cycle step bound, so the cell count stays open against the plan (120,255 cells at the patched synthesis). Nothing was padded or left out to move the count.
 
 ### Outlines
 
@@ -71,7 +72,7 @@ The sign-off command reports 56.4% for the base under its own definition of util
 
 The project's own checks stand beside `signoff` for what it does not measure. Each runs in `make signoff` and fails it on a miss, and each has a target that shows it failing on a broken input (`make backend-checks-bad`, `make check-floorplan-bad`, `make pin-comparison-bad`). `make backend-checks-bad` is not part of `make signoff`. It ran on R14's and R14N's final databases after the release run's stages, and on each every one of its 11 broken inputs failed as expected. In R14 `make signoff` ran the broken copies of the pin comparison and the refit's utilization target (below).
 
-| Check | What it holds | Base, R14 |
+| Check | What it holds | Base, R14 (release 1.0; R19 for the spare cells) |
 | --- | --- | --- |
 | `tests/scan_shift.sh` | a shift through each of the eight chains of the final netlist, with no broken, reordered or inverted bit | pass, 8 chains (2,502 or 2,503 x 6 on core_clk, 517 on cfg_clk, 552 on fab_clk) |
 | `tests/four_state.sh` | no control output unknown after either reset, in the RTL and the synthesized netlist (Icarus) | pass |
@@ -81,6 +82,7 @@ The project's own checks stand beside `signoff` for what it does not measure. Ea
 | `tests/full_sweeps.sh` | every cycle of the reset and stop sweeps, which the bench samples | pass |
 | `flow/check_floorplan.tcl` (CI) | outline, macros, pin sides, keep-outs, chains, routing layers and macro pins on M4 tracks on the placed database | pass in CI on the base; outline rule passes on the refit's floorplan |
 | `flow/check_clock_pair.tcl` | core_clk and cfg_clk mean arrivals at their registers within 10 ps at SS, TT and FF, routed database with extracted parasitics | pass, -7.3 / +1.4 / +7.3 ps |
+| `flow/check_spares.tcl` | count of spare cells by type against the spare list, every input tied by its group's tie cell, every output free, gates and ties dont_touch, flops on ungated core_clk or cfg_clk leaves and off the chains, every register within 30 um of a complete group | pass on R19 and R19N (largest distance 19.4 and 19.1 um); fails on a copy with a group removed and on one with a spare flop's SE open |
 | `flow/views.tcl` read-backs | Liberty model against the block's port timing, LEF, GDS, netlist, SPEF and SDC each read back by a tool | pass; the model is within 0.44 ps of the block's own timing of the same 2,474 port figures without derates, at each of SS, TT and FF |
 | `flow/compare_pins.tcl` | every port of the two revisions: west, east and south pins unmoved, north pins in order and exactly 11.88 um lower, none in the strip | pass on the two final databases (R14, R14N), 824 ports; the table is `doc/pin_comparison.rst`; in R14 it failed on a broken copy with five findings shown (irq a track short, probe_valid moved into the strip, two north pins swapped) |
 
@@ -104,13 +106,17 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 1.1's patched design side by side, the model's own checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. CI took 1,241 s (20.7 minutes) on a clean clone of commit ea3008f with an empty HOME and no other run on the machine, against 1,640 s on 323bddc beside a detailed route of eight threads; most of it is a single-threaded repair inside global placement. |
+| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of the patched design of releases 1.1 and 2.0 side by side, the model's own checks, and release 2.0's base through global placement with its spare cells, `signoff run --early` on the placed database and the floorplan check. CI took 1,493 s on a clean clone of commit b75bd38 with an empty HOME, beside R19's tree and route stages (1,241 s on ea3008f, the 1.0 flow, with no other run on the machine); most of it is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
-| `make signoff` | Release 1.1 from a clean checkout: the patched sources, both revisions' 1.0 stages to GDS, a SHA-256 comparison of their final databases with release 1.0's (`runs/release_1.0.sha256`; a revision that differs is signed off again at 1.0), both ECOs (by default routing every signal net again, `ECO_ROUTE=full`; `ECO_ROUTE=changed` routes only the changed nets, which has not converged) with their balance stage, views, ECO reports, whole `signoff run` and the project's own checks, then the refit's frozen-only logic check against the base's ECO, the pin comparison of the two ECO databases against `doc/pin_comparison.rst`, and the broken copies, which run beside the sign-off runs. Each detailed route and each whole sign-off run takes one lock in turn, for memory; global routing, repair, views and the own checks run outside it (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which logs the lock's periods in `build/.heavy.lock.log`). R18 took 18,862 s (5 h 14 min) on a clean clone of 44d4981. |
+| `make signoff` | Release 2.0 from a clean checkout: every input of release 1.0's stage keys against its checksum (`runs/release_1.0_inputs.sha256`), the patched sources, both revisions of 2.0 side by side to GDS (the 1.0 flow's stages from the 1.0 synthesis script, placement with spare cells, the 2.0 repair margins and balance stage), their whole `signoff run`, views and own checks with the spare-cell check, and the comparison of the two (the refit's frozen-only logic check against the base, the pin comparison against `doc/pin_comparison.rst`, and the broken copies). Each detailed route and each whole sign-off run takes one lock in turn, for memory (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which log the lock's periods in `build/.heavy.lock.log`). |
+| `make metal-trial-base`, `make metal-trial-north` | The metal-only trial on a copy of each revision's 2.0 final database: one spare buffer put into one net, only the changed nets routed, a sign-off run of the logic, layout, deck and timing groups and goals (`signoff/kokopu_srs_v2_trial.toml`, `signoff/kokopu_srs_north_v2_trial.toml`), and the clock pair on its own extraction. Not part of `make signoff`. |
+| `make signoff-1.1` | Release 1.1 as released: both revisions' 1.0 stages to GDS, a stop if a 1.0 final database differs from release 1.0's SHA-256 (`runs/release_1.0.sha256`), both ECOs with their whole sign-off runs and own checks, the comparison of the two ECO databases, and the ECO databases against release 1.1's SHA-256 (`runs/release_1.1.sha256`). R18 took 18,862 s (5 h 14 min) on a clean clone of 44d4981 as `make signoff`. |
 | `make signoff-1.0` | Release 1.0's two-revision run, as R14 ran it (17,119 s). `make signoff-design DESIGN=...` does one revision. |
-| `make overrun-source`, `make ci-overrun-bench` | The patched copy of the sources in `build/overrun/` (from `eco/overrun/overrun.patch`), and its bench, coverage and mutants. |
+| `make overrun-source`, `make ci-overrun-bench` | The patched copy of the sources in `build/overrun/` (from `eco/overrun/overrun.patch`), which releases 1.1 and 2.0 build, and its bench, coverage and mutants. |
+| `make release-1.0-inputs`, `make release-sum-bad` | The 1.0 stage inputs against their checksums, and the 1.1 target's comparison failing on a 1.0 database with one changed byte. |
 | `make pin-comparison` | Compares the ports of the two revisions' final databases and writes `doc/pin_comparison.rst`. |
 | `make backend-checks`, `make backend-checks-bad` | The project's own checks on the final database, and each on a broken input. |
+| `make check-spares`, `make check-spares-bad`, `make spare-map` | The spare-cell check on a 2.0 final database, its two broken copies (a group removed, a spare flop's SE left open), and the layout picture with the spare cells marked. |
 | `make cases` | Regenerates the bench's case files from the reference model. |
 
 `build/` is a link to a folder outside the checkout in our working copies and an ordinary folder in CI.
