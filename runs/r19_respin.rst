@@ -14,7 +14,7 @@ Changes before the run
 Stages
 ------
 
-Both revisions ran side by side, the refit's placement after the base's (it takes the base's chain order and spare list), with each detailed route and each whole sign-off run under the lock. Times are wall times with the other revision's stages, two helper sessions and one CI run on the machine at the same time.
+Both revisions ran side by side, the refit's placement after the base's (it takes the base's chain order and spare list), with each detailed route and each whole sign-off run under the lock. Times are wall times with the other revision's stages, two test sessions of the balance stage and the spare-cell check, and one CI run on the machine at the same time.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ What is open in 2.0:
 
 - The refit's setup margin (+9.9 ps against +10 ps) and 15 to 17 pins over the slew limit (worst 349.1 ps at FF), both in `signoff/pending` after one attempt. Both come from repairs that judged wires by estimates; the ECO stage now extracts the routed wires again before its timing repair, and the route and ECO stages keep 35% of slew margin (record R19). Neither fix has been through a build yet.
 - The metal-only trial: only its edit has run (on R19's base). Its routing, sign-off and the refit's trial are open, and with them whether a metal-only change routes only its own nets and what it costs the margins.
-- The release run: one `make signoff` from a clean clone beside the locked files, which must end `SIGNOFF PASS` for both revisions within about six hours. R19 took about 5 h 15 min from the start of placement to the refit's sign-off verdict, with helper sessions and a CI run on the machine beside it.
+- The release run: one `make signoff` from a clean clone beside the locked files, which must end `SIGNOFF PASS` for both revisions within about six hours. R19 took about 5 h 15 min from the start of placement to the refit's sign-off verdict, with other test sessions and a CI run on the machine beside it.
 - `make backend-checks-bad` on the 2.0 databases (the spare-cell check's two broken copies did fail on R19's base).
 
 Release 1.1's figures (R18) and release 1.0's (R14) are in `doc/release_notes.rst` and their run records. LANES is 4: at the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units, and two lanes would halve the solve rate and miss the specification's 340-cycle step bound, so the cell count stays open against the plan (120,255 cells at the patched synthesis). Nothing was padded or left out to move the count.
