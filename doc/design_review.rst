@@ -166,7 +166,7 @@ The faults below were found in the plan before design work, by working concrete 
      - The margin is sized for a routing step that has never converged. Routing only the changed nets failed on 1.0 (R10, R12) and 1.1 (R15 to R17), and every full reroute moved slack by more than +10 ps, which a metal-only change cannot repair by swaps.
      - high
      - Before release each 2.0 database takes a metal-only trial: a spare buffer connected into one net with the logic unchanged, only the changed nets routed, frozen base_layers and logic, and a ceiling of 20 nets routed again. The margins and the clock pair are judged again after it. If only a full reroute converges, the trial records its shift and the margins are restated from it.
-     - ``make metal-trial-base`` and ``make metal-trial-north``: the trial's sign-off run of the logic, layout, deck and timing groups and its goals, and the clock pair on its own extraction, against the 2.0 database. Open: only the edit has run so far, on R19's base (``spare_g000_buf`` put before the load ``_114940_/C`` of net ``_008849_``, 311.4 ps of setup slack at SS, 3.6 um of span); the routing, its sign-off and the refit's trial have not run.
+     - ``make metal-trial-base`` and ``make metal-trial-north``: the trial's whole sign-off run and the clock pair on its own extraction, against the 2.0 database. R19T (``runs/r19t_metal_trial.rst``), on R19's base: ``spare_g000_buf`` put before the load ``_114940_/C`` of net ``_008849_``; only the three changed nets were routed, in two rounds, with no pin lacking an access point; frozen base_layers, logic, ports, pins and outline passed, with cells_added 0, cells_moved 0 and nets_rerouted 3; setup, hold and the clock pair equal to R19's base (+16.0 ps, +6.4 ps, -7.2 / +3.0 / +8.8 ps). That sign-off run left out the bench group, so the locked bench goals were unmeasured, and the whole run that followed was ended by the OOM killer before its verdict: the trial has no sign-off verdict yet. The refit's trial is open.
 
 Notes on threshold-voltage swap passes
 --------------------------------------

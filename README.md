@@ -109,13 +109,14 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 | `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of the patched design of releases 1.1 and 2.0 side by side, the model's own checks, and release 2.0's base through global placement with its spare cells, `signoff run --early` on the placed database and the floorplan check. CI took 1,493 s on a clean clone of commit b75bd38 with an empty HOME, beside R19's tree and route stages (1,241 s on ea3008f, the 1.0 flow, with no other run on the machine); most of it is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
 | `make signoff` | Release 2.0 from a clean checkout: every input of release 1.0's stage keys against its checksum (`runs/release_1.0_inputs.sha256`), the patched sources, both revisions of 2.0 side by side to GDS (the 1.0 flow's stages from the 1.0 synthesis script, placement with spare cells, the 2.0 repair margins and balance stage), their whole `signoff run`, views and own checks with the spare-cell check, and the comparison of the two (the refit's frozen-only logic check against the base, the pin comparison against `doc/pin_comparison.rst`, and the broken copies). Each detailed route and each whole sign-off run takes one lock in turn, for memory (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which log the lock's periods in `build/.heavy.lock.log`). |
-| `make metal-trial-base`, `make metal-trial-north` | The metal-only trial on a copy of each revision's 2.0 final database: one spare buffer put into one net, only the changed nets routed, a sign-off run of the logic, layout, deck and timing groups and goals (`signoff/kokopu_srs_v2_trial.toml`, `signoff/kokopu_srs_north_v2_trial.toml`), and the clock pair on its own extraction. Not part of `make signoff`. |
+| `make metal-trial-base`, `make metal-trial-north` | The metal-only trial on a copy of each revision's 2.0 final database: one spare buffer put into one net, only the changed nets routed, a whole sign-off run (`signoff/kokopu_srs_v2_trial.toml`, `signoff/kokopu_srs_north_v2_trial.toml`), and the clock pair on its own extraction. Not part of `make signoff`. |
 | `make signoff-1.1` | Release 1.1 as released: both revisions' 1.0 stages to GDS, a stop if a 1.0 final database differs from release 1.0's SHA-256 (`runs/release_1.0.sha256`), both ECOs with their whole sign-off runs and own checks, the comparison of the two ECO databases, and the ECO databases against release 1.1's SHA-256 (`runs/release_1.1.sha256`). R18 took 18,862 s (5 h 14 min) on a clean clone of 44d4981 as `make signoff`. |
 | `make signoff-1.0` | Release 1.0's two-revision run, as R14 ran it (17,119 s). `make signoff-design DESIGN=...` does one revision. |
 | `make overrun-source`, `make ci-overrun-bench` | The patched copy of the sources in `build/overrun/` (from `eco/overrun/overrun.patch`), which releases 1.1 and 2.0 build, and its bench, coverage and mutants. |
 | `make release-1.0-inputs`, `make release-sum-bad` | The 1.0 stage inputs against their checksums, and the 1.1 target's comparison failing on a 1.0 database with one changed byte. |
 | `make pin-comparison` | Compares the ports of the two revisions' final databases and writes `doc/pin_comparison.rst`. |
 | `make backend-checks`, `make backend-checks-bad` | The project's own checks on the final database, and each on a broken input. |
+| `make v2-checks-bad` | `make backend-checks-bad` and `make check-spares-bad` on both 2.0 final databases, after `make signoff` (not part of it). |
 | `make check-spares`, `make check-spares-bad`, `make spare-map` | The spare-cell check on a 2.0 final database, its two broken copies (a group removed, a spare flop's SE left open), and the layout picture with the spare cells marked. |
 | `make cases` | Regenerates the bench's case files from the reference model. |
 
