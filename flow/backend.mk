@@ -14,7 +14,11 @@ BALANCE_SCRIPT ?= flow/balance.tcl
 BALANCE_EXTRA  ?=
 CLOCK_INPUTS  = $(B)/3_place.odb flow/clock.tcl constraints/func.sdc $(SETUP) $(MARGINS)
 ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP) $(MARGINS)
-ECO_INPUTS   ?= $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP) $(MARGINS)
+# Release 2.0's ECO stage (ECO_ROUNDS, flow/eco_rounds.sh) routes again only the nets named by
+# violations that its full reroute leaves; empty here, so that 1.0's key stays as released.
+ECO_ROUNDS    ?=
+ECO_INPUTS   ?= $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP) $(MARGINS) \
+  $(if $(ECO_ROUNDS),$(ECO_ROUNDS) flow/eco_drvs.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl)
 BALANCE_INPUTS = $(B)/5_eco.odb $(BALANCE_SCRIPT) constraints/func.sdc $(SETUP) $(BALANCE_EXTRA)
 FINAL_INPUTS  = $(B)/5_balance.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
 VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
@@ -92,7 +96,8 @@ final-clock-reports: views
 
 # The ECO stage: repairs on the routed database with extracted parasitics, routed incrementally.
 # A functional ECO on a released database gives its own inputs and command (overrun.mk).
-ECO_STAGE ?= $(call DRT_LOCKED,eco,flow/eco.tcl)
+ECO_STAGE ?= $(if $(ECO_ROUNDS),env HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(DESIGN) eco" MARGINS=$(MARGINS) \
+  OPENROAD="$(OPENROAD)" bash $(ECO_ROUNDS),$(call DRT_LOCKED,eco,flow/eco.tcl))
 eco: $(B)/5_eco.odb
 $(B)/5_eco.odb: $(B)/5_eco.key
 	$(call TIME,5_eco) $(ECO_STAGE) > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)

@@ -45,16 +45,17 @@ proc master_layers {master} {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows {}
 set master_layers {}
-set file [open $build_dir/eco_new_cells.txt]
-foreach name [split [string trim [read $file]] \n] {
+# The list may be empty (release 2.0's ECO rounds add no cell).
+if {![file exists $build_dir/eco_new_cells.txt]} { error "eco_route: no list of new cells" }
+foreach name [dict keys [read_names $build_dir/eco_new_cells.txt]] {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_route: new cell $name is not in the database" }
   set master [$inst getMaster]
   if {![dict exists $master_layers [$master getName]]} { dict set master_layers [$master getName] [master_layers $master] }
   set box [$inst getBBox]
   dict lappend rows [expr {[$box yMin] / $row_height}] \
     [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict get $master_layers [$master getName]]]
 }
-close $file
 
 # Whether a box on a layer lies over a new cell that has metal of that layer
 proc over_new_cell {layer x0 y0 x1 y1} {
