@@ -1,7 +1,7 @@
 Design review
 =============
 
-The faults below were found in the plan before design work, by working concrete cases through the plan and the requirements; only faults that a case could show are kept. A second reading of the plan and the requirements later added five cases (rows 13 to 17), the plan of release 1.1's overrun ECO was reviewed in the same way against the signed-off release 1.0 (rows 21 to 25), and the plan of release 2.0's respin against releases 1.0 and 1.1 (rows 29 and 31 to 35, with the notes on swap passes at the end). Every fix below is in the specification or the interface note, and each row names the test or run that covers it. A test that is not yet in place is marked as open.
+The faults below were found in the plan before design work, by working concrete cases through the plan and the requirements; only faults that a case could show are kept. A second reading of the plan and the requirements later added five cases (rows 13 to 17), the plan of release 1.1's overrun ECO was reviewed in the same way against the signed-off release 1.0 (rows 21 to 25), and the plan of release 2.0's respin against releases 1.0 and 1.1 (rows 29 and 31 to 35, with the notes on swap passes at the end). Row 36 is a fault of the flow that 2.0's release run showed. Every fix below is in the specification or the interface note, and each row names the test or run that covers it. A test that is not yet in place is marked as open.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +167,11 @@ The faults below were found in the plan before design work, by working concrete 
      - high
      - Before release each 2.0 database takes a metal-only trial: a spare buffer connected into one net with the logic unchanged, only the changed nets routed, frozen base_layers and logic, and a ceiling of 20 nets routed again. The margins and the clock pair are judged again after it. If only a full reroute converges, the trial records its shift and the margins are restated from it.
      - ``make metal-trial-base`` and ``make metal-trial-north``: the trial's whole sign-off run and the clock pair on its own extraction, against the 2.0 database. R19T (``runs/r19t_metal_trial.rst``), on R19's base: ``spare_g000_buf`` put before the load ``_114940_/C`` of net ``_008849_``; only the three changed nets were routed, in two rounds, with no pin lacking an access point; frozen base_layers, logic, ports, pins and outline passed, with cells_added 0, cells_moved 0 and nets_rerouted 3; setup, hold and the clock pair equal to R19's base (+16.0 ps, +6.4 ps, -7.2 / +3.0 / +8.8 ps). That sign-off run left out the bench group, so the locked bench goals were unmeasured, and the whole run that followed was ended by the OOM killer before its verdict: the trial has no sign-off verdict yet. The refit's trial is open.
+   * - 36
+     - The ECO stage routes every signal net again and stops on any violation that its detailed route leaves, writing no database. A marker that the router cannot clear in a full route then ends the release run after four hours of it. In the release run R20 the refit's ECO stage stopped so on one M3 spacing marker between the scan enable leaf ``net1206`` (driven by a BUFx24 slew buffer in the top row, to the SE pins of lane 1's registers) and VSS, the marker that the refit's route stage had left at the same place.
+     - high
+     - Under release 2.0 the ECO stage (``flow/eco_rounds.sh``) reads the count through ``flow/eco_drvs.tcl``, which lists the signal nets that the router's report names and lets the stage write its database, and then routes only those nets again in the rounds of the metal-only trial. It fails if a marker names no signal net or if six rounds leave a marker at a routed net.
+     - R20N (``runs/r20_release_run.rst``): the stage listed ``net1206``, and round 1 routed it with 0 violations in the scratch session and in the spliced database. A run of the whole stage from a clean clone is open.
 
 Notes on threshold-voltage swap passes
 --------------------------------------

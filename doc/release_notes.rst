@@ -1,36 +1,38 @@
 Kokopu-SRS release notes
 ========================
 
-Release 2.0 (in development)
-----------------------------
+Release 2.0 (not released)
+--------------------------
 
-Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It is a drop-in for release 1.1: function, ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are unchanged, and the GDS, netlist and views are new (integration note, section Release 2.0). It has not had its release run, so it is not released.
+Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It is a drop-in for release 1.1: function, ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are unchanged, and the GDS, netlist and views are new (integration note, section Release 2.0). Its release run R20 signed off the base but not the refit, so 2.0 is not released; release 1.1 stays the current release.
 
 What 2.0 changes
 ~~~~~~~~~~~~~~~~
 
-- ``make signoff`` now builds release 2.0. It first checks every input of release 1.0's stage keys against its checksum at release 1.0, then builds both revisions from the patched sources with the 1.0 synthesis script and the 1.0 flow's stages, with placement by ``flow/place_v2.tcl`` (spare cells after the scan stitch, ``flow/spares.tcl``), the 1.0 tree, route and ECO scripts under 2.0's repair margins (``flow/margins_v2.tcl``), and 2.0's balance stage (``flow/balance_v2.tcl``, which times every swap in func and shift and keeps nets 5% inside the slew and capacitance limits). Only the 2.0 targets set these, and 1.0's stage keys are unchanged.
+- ``make signoff`` now builds release 2.0. It first checks every input of release 1.0's stage keys against its checksum at release 1.0, then builds both revisions from the patched sources with the 1.0 synthesis script and the 1.0 flow's stages, with placement by ``flow/place_v2.tcl`` (spare cells after the scan stitch, ``flow/spares.tcl``), the 1.0 tree, route and ECO scripts under 2.0's repair margins (``flow/margins_v2.tcl``), the ECO stage's rounds for violations left by its full reroute (``flow/eco_rounds.sh``, ``flow/eco_drvs.tcl``), and 2.0's balance stage (``flow/balance_v2.tcl``, which times every swap in func and shift and keeps nets 5% inside the slew and capacitance limits). Only the 2.0 targets set these, and 1.0's stage keys are unchanged.
 - The refit takes the base's spare list and chain order, so both revisions are one logic; ``signoff/kokopu_srs_north_v2_logic.toml`` holds it, and ``make spare-name-bad`` shows it failing on a refit with one spare flop renamed.
 - Each 2.0 configuration's frozen start is its revision's 1.0 floorplan database, so the release run builds no 1.1 stage.
 - The spare-cell check (``flow/check_spares.tcl``) runs on both revisions in ``make signoff``, and ``make check-spares-bad`` shows it failing on a database with a group removed and on one with a spare flop's SE left open. The scan shift simulation and the floorplan check leave spare flops out.
-- ``make metal-trial-base`` and ``make metal-trial-north`` put one spare buffer into one net of a copy of each final database, route only the changed nets by the ECO stage's rounds of release 1.1, and sign the result off against the 2.0 database with frozen base layers and logic and at most 20 nets routed again.
+- ``make metal-trial-base`` and ``make metal-trial-north`` put one spare buffer into one net of a copy of each final database, route only the changed nets by the ECO rounds, and sign the result off (whole run, with ``--record``) against the 2.0 database with frozen base layers and logic and at most 20 nets routed again.
+- ``make v2-checks-bad`` runs each own check's broken copies on both 2.0 databases. The four-state check's broken copy now replaces the reset synchronizer among the RTL files in use; before, under the patched sources of 1.1 and 2.0, it ran on the unbroken file and passed.
 - ``make signoff-1.1`` builds release 1.1 as released and stops if a 1.0 final database is not release 1.0's. CI's flow is now 2.0's base through global placement.
 
-Figures of the development run R19
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the release run R20 and of R20N
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-R19 (``runs/r19_respin.rst``) built both revisions stage by stage in the working copy from the flow of commit 5e3e8a5 and ran both whole sign-off runs with ``--record``.
+R20 (``runs/r20_release_run.rst``) is one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of commit 16df7bb from a clean clone beside the locked files. It ended with an error after 3 h 23 min: the base was signed off, and the refit's ECO stage stopped on one routing violation. R20N carried the refit on from R20's route database in the working copy with the ECO rounds of commit a15dcd6.
 
-- Base: ``SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``. Setup +16.0 ps (func) and +139.8 ps (shift) at SS, hold +6.4 ps at FF, so both margins are met (release 1.1: +4.4 and +4.5 ps). IR drop 1.15% at 91.95 mW, of which the power check gives 40.75 mW internal, 8.89 mW switching, 2.31 mW leakage, 12.96 mW in the clock network and 60.48 mW in the macros. Every project check passed, with utilization 50.5% and SLVT 4.3%, the clock pair within 8.8 ps, and the spare-cell check with every register within 19.4 um of a group.
-- Refit: ``SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 27 passed; failed: electrical, goals; not applicable: antenna, rebuilt, levels, faults, record``. Setup +9.9 ps (func) and +72.1 ps (shift) at SS, 0.1 ps short of the margin, and hold +7.5 ps at FF. Electrical failed with 15 to 17 pins over the slew limit at every corner (worst 349.1 ps at FF against 320 ps), on scan enable leaves of the device evaluator's table. Every project check passed, with utilization 56.3% and SLVT 4.4%, the clock pair within 7.1 ps, and every register within 19.1 um of a spare group.
+- Base (R20): ``SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, lock judged against the locked files. Setup +21.8 ps (func) and +140.1 ps (shift) at SS, hold +9.0 ps at FF, so both margins are met (release 1.1: +4.4 and +4.5 ps). IR drop 1.09% at 91.97 mW, of which the power check gives 40.76 mW internal, 8.90 mW switching, 2.31 mW leakage, 12.94 mW in the clock network and 60.48 mW in the macros. Every project check passed, with utilization 50.9% and SLVT 4.3%, the clock pair within 6.7 ps, and every register within 19.4 um of a spare group.
+- Base metal-only trial (R20T): one spare buffer put into one net, only the three changed nets routed in one round, no cell added, moved, resized or removed, and setup, hold and the clock pair equal to the base's. Its sign-off run passed every check but the record check, which had no row for it (the target now passes ``--record``).
+- Refit (R20N): ``SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 26 passed; failed: slack, electrical, goals``. Setup -4.9 ps at SS on the select net from ``u_sequencer.parity`` to the vector net's read multiplexers (2 endpoints), hold +4.1 ps at FF on an SRAM write data input of the device evaluator's table. electrical failed only on its pending row for R19N's slew misses, which are gone. IR drop 1.37% at 92.77 mW. Utilization 57.1%, SLVT 4.6%, the clock pair within 8.1 ps, every register within 19.1 um of a spare group.
 - Both: the refit's frozen-only logic check against the base passed with the spare cells in both, the pin comparison gave release 1.0's table unchanged, and each broken copy failed as it must.
 
 Open items
 ~~~~~~~~~~
 
-- The refit's setup margin and slew misses stand in ``signoff/pending`` after one attempt. Both come from repairs that judged wires by estimates: the ECO stage's repair_design left its timing repair on wire load models, so it found no setup violation, and its slew margin of 20% on global routes did not cover the final scan enable wires. The ECO stage now extracts the routed wires again before each timing repair, and the route and ECO stages keep 35% of slew margin. Neither fix has been through a build yet.
-- The metal-only trial of both revisions: only the edit has run, on R19's base. Whether the changed nets route alone, and what the trial costs the margins and the clock pair, stays open.
-- The release run of 2.0 from a clean clone beside the locked files, and ``make backend-checks-bad`` on the 2.0 databases.
+- The refit's margins: setup (-4.9 ps against +10 ps, two attempts) and hold (+4.1 ps against +5 ps, one attempt) stand in ``signoff/pending``. The ECO stage's full reroute moves the refit's select net by tens of picoseconds after its repair, and the balance stage runs out of cells to swap. The next attempt is a timing repair after the full reroute, with only its changed nets routed again.
+- The metal-only trial of the refit, on a refit that meets its margins.
+- The release run of 2.0 that ends ``SIGNOFF PASS`` for both revisions from one clean clone.
 - The items of releases 1.1 and 1.0 below that concern the design (cell count against the plan, the bench's step-count wrap) stay open in 2.0.
 
 Release 1.1

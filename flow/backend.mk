@@ -209,14 +209,19 @@ clock-pair-bad: views
 	  SDC_FILE=$(BAD)/func_cfg_latency.sdc $(OPENROAD) flow/check_clock_pair.tcl,clock-pair-bad)
 	@grep -q '^SS   clock_pair FAIL core_clk' $(BAD)/clock-pair-bad.log || { echo "clock-pair-bad: no pair figure"; exit 1; }
 
-# Reset synchronizers whose asynchronous set and reset are tied off
+# Reset synchronizers whose asynchronous set and reset are tied off. The broken copy replaces
+# the synchronizer among the RTL files in use, release 1.0's or the patched copy of 1.1 and 2.0
+# (until R20 it was matched by 1.0's path alone, so under the patched sources the check ran on
+# the unbroken file and passed).
+RESET_SYNC_RTL = $(filter %/srs_reset_sync.sv,$(RTL_FILES))
 four-state-bad:
 	@mkdir -p $(BAD)
-	$(PYTHON) -c "import re, sys; t = open(sys.argv[1]).read(); \
-	  open(sys.argv[2], 'w').write(re.sub(r'(\.(?:RESETN|SETN)\s*\()\s*rst_in_n\s*\)', r\"\g<1>1'b1)\", t))" \
-	  rtl/srs_reset_sync.sv $(BAD)/srs_reset_sync.sv
+	@[ "$(words $(RESET_SYNC_RTL))" = 1 ] || { echo "four-state-bad: FAIL no single srs_reset_sync.sv among the RTL files"; exit 1; }
+	$(PYTHON) -c "import re, sys; t = open(sys.argv[1]).read(); u = re.sub(r'(\.(?:RESETN|SETN)\s*\()\s*rst_in_n\s*\)', r\"\g<1>1'b1)\", t); \
+	  assert u != t, 'no reset pin was tied'; open(sys.argv[2], 'w').write(u)" \
+	  $(RESET_SYNC_RTL) $(BAD)/srs_reset_sync.sv
 	$(call expect_failure,WORK_DIR=$(BAD)/four_state tests/four_state.sh rtl \
-	  $(patsubst rtl/srs_reset_sync.sv,$(BAD)/srs_reset_sync.sv,$(RTL_FILES)),four-state-bad)
+	  $(patsubst $(RESET_SYNC_RTL),$(BAD)/srs_reset_sync.sv,$(RTL_FILES)),four-state-bad)
 
 # A west pin 1 nm higher, a north pin a track short, an east pin in the strip, two north pins
 # swapped and one port removed

@@ -113,15 +113,15 @@ v2-checks-bad:
 # signoff: one spare buffer put into one net, only the changed nets routed again, a whole
 # sign-off run against the 2.0 database ([frozen] base_layers and logic, at most 20 nets routed
 # again; the locked limits' bench goals need the bench group, which a run of the logic, layout,
-# deck and timing groups alone left unmeasured), and the clock pair on the trial's own
-# extraction.
+# deck and timing groups alone left unmeasured; --record, since the record check needs the
+# trial's row in runs/signoff.csv), and the clock pair on the trial's own extraction.
 .PHONY: metal-trial-base metal-trial-north
 define metal_trial
 	@mkdir -p $(2)/logs
 	START_BUILD=$(1) BUILD_DIR=$(2) REVISION=$(3) HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(4) trial" \
 	  bash flow/metal_trial.sh 2>&1 | tee $(2)/logs/trial.log; exit $${PIPESTATUS[0]}
 	@status=0; \
-	$(call HEAVY,trial) $(SIGNOFF) run signoff/$(4).toml -j $(SIGNOFF_JOBS) \
+	$(call HEAVY,trial) $(SIGNOFF) run signoff/$(4).toml -j $(SIGNOFF_JOBS) --record \
 	  > $(2)/logs/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(2)/logs/signoff.log; \
 	BUILD_DIR=$(2) REVISION=$(3) CORNER=SS $(OPENROAD) flow/views.tcl > $(2)/logs/views_SS.log 2>&1 || status=1; \

@@ -283,8 +283,45 @@ Runs
      - 0
      - 0 (routing, DRC and LVS pass)
      - 17,455 (sign-off's cell area)
+   * - R19T
+     - 16df7bb
+     - metal-only trial on R19's base: one spare buffer into one net, 3 nets routed in two rounds; sign-off run without the bench group 22 passed (goals: two bench goals unmeasured); whole run ended by the OOM killer before its verdict
+     - +16.0 ps (SS, sign-off), unchanged
+     - 0
+     - +6.4 ps (FF, sign-off), unchanged
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     -
+   * - R20
+     - 16df7bb
+     - release run of 2.0 from a clean clone beside the locked files (3 h 23 min), ended with an error: base whole sign-off run with --record SIGNOFF PASS (29 passed, lock judged), every own check passed; the refit's ECO stage stopped on one routing violation
+     - +21.8 ps (SS, sign-off); shift +140.1 ps
+     - 0
+     - +9.0 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,527 (sign-off's cell area)
+   * - R20N
+     - a15dcd6
+     - R20's refit carried on from its route database in the working copy with the ECO rounds: whole sign-off run with --record SIGNOFF FAIL (26 passed; slack setup -4.9 ps, goals setup and hold, electrical only on a stale pending row); every own check passed; the comparison with R20's base passed
+     - -4.9 ps (SS, sign-off); shift +97.4 ps
+     - -5.6 ps
+     - +4.1 ps (FF, sign-off)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 17,698 (sign-off's cell area)
+   * - R20T
+     - a15dcd6
+     - metal-only trial on R20's base: 3 nets routed in one round, no cell added or moved; whole sign-off run 29 passed, record failed (no row; the target now records)
+     - +21.8 ps (SS, sign-off), unchanged
+     - 0
+     - +9.0 ps (FF, sign-off), unchanged
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     -
+
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R14's and R14N's main figures, R18's and R18N's for the two ECO configurations, and R19's and R19N's for the two 2.0 configurations (R17's and R17bN's before; R15's failed run is not recorded), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R14's and R14N's main figures, R18's and R18N's for the two ECO configurations (R17's and R17bN's before; R15's failed run is not recorded), R20's and R20N's for the two 2.0 configurations (R19's and R19N's before), and R20T's for the base's metal-only trial, as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.

@@ -46,19 +46,19 @@ kokopu_srs_north_overrun,timed_endpoints,67242
 kokopu_srs_north_overrun,wire_length_um,1.02699e+06
 kokopu_srs_north_v2,bench_pass_cycles,321
 kokopu_srs_north_v2,bench_quiet_step_cycles,324
-kokopu_srs_north_v2,cell_area_um2,17455
+kokopu_srs_north_v2,cell_area_um2,17698.4
 kokopu_srs_north_v2,core_area_um2,39969.9
 kokopu_srs_north_v2,die_area_um2,40904.3
 kokopu_srs_north_v2,excepted_endpoints,5828
 kokopu_srs_north_v2,exceptions,9
-kokopu_srs_north_v2,hold_slack_ns,0.007509
+kokopu_srs_north_v2,hold_slack_ns,0.004146
 kokopu_srs_north_v2,max_delays_ns,1
 kokopu_srs_north_v2,period_ns,1.111
-kokopu_srs_north_v2,power_mw,92.6932
-kokopu_srs_north_v2,setup_slack_ns,0.009852
+kokopu_srs_north_v2,power_mw,92.7723
+kokopu_srs_north_v2,setup_slack_ns,-0.00493
 kokopu_srs_north_v2,synth_cells,120255
 kokopu_srs_north_v2,timed_endpoints,67242
-kokopu_srs_north_v2,wire_length_um,1.04492e+06
+kokopu_srs_north_v2,wire_length_um,1.04482e+06
 kokopu_srs_overrun,bench_pass_cycles,321
 kokopu_srs_overrun,bench_quiet_step_cycles,324
 kokopu_srs_overrun,cell_area_um2,17183.1
