@@ -3,7 +3,7 @@
 # Release 1.0's ECO stage under 2.0's repair margins (ECO_STAGE_SCRIPT, flow/margins_v2.tcl
 # around flow/eco.tcl), with the violations of its full reroute listed instead of fatal
 # (flow/eco_drvs.tcl). If its detailed route left any, only the nets that the router named are
-# routed again, in the rounds of the metal-only trial (flow/eco_route.tcl, flow/eco_splice.tcl):
+# routed again, in the rounds of the metal-only trial (flow/eco_rounds_loop.sh):
 # a scratch session holds every other net as special wiring, the routes are spliced into the
 # stage's database, and the router's checker on the spliced database names the nets of the
 # next round. The splice writes 5_eco.odb again once no marker is left at a routed net.
@@ -11,12 +11,12 @@ set -euo pipefail
 build=${BUILD_DIR:?the build folder}
 margins=${MARGINS:?the 2.0 margins wrapper}
 openroad=${OPENROAD:-openroad -no_init -exit}
-locked() {
+routed() {
   env STAGE_SCRIPT="$1" HEAVY_LOCK="${HEAVY_LOCK:?the heavy lock}" HEAVY_NAME="${HEAVY_NAME:-eco}" \
     ECO_STAGE_SCRIPT="$margins" MARGIN_STAGE=flow/eco.tcl $openroad flow/heavy_lock.tcl
 }
 
-locked flow/eco_drvs.tcl
+routed flow/eco_drvs.tcl
 nets=$build/eco_drt_nets.txt
 [ -f "$nets" ] || { echo "eco_rounds: FAIL the ECO stage listed no nets ($nets missing)"; exit 1; }
 [ -s "$nets" ] || { echo "eco_rounds: no violation left by the full reroute"; exit 0; }
@@ -31,24 +31,5 @@ rm -f "$build/eco_released_nets.txt" "$build/eco_keepouts.txt"
 : > "$build/eco_new_cells.txt"
 cp "$nets" "$build/eco_changed_nets.txt"
 cp "$nets" "$build/eco_round_nets.txt"
-for round in 1 2 3 4 5 6; do
-  echo "eco_rounds: round $round, $(wc -l < "$build/eco_round_nets.txt") nets"
-  status=0
-  ROUTE_ITERATIONS=24 locked flow/eco_route.tcl > "$build/logs/5_eco_route_$round.log" 2>&1 || status=$?
-  if [ $status = 0 ]; then
-    $openroad flow/eco_splice.tcl > "$build/logs/5_eco_splice_$round.log" 2>&1 || status=$?
-    grep '^eco_splice:' "$build/logs/5_eco_splice_$round.log" || true
-    if [ $status = 0 ]; then
-      echo "eco_rounds: routed in round $round"
-      exit 0
-    fi
-  else
-    tail -3 "$build/logs/5_eco_route_$round.log"
-  fi
-  if [ $status != 2 ]; then
-    echo "eco_rounds: FAIL round $round failed"
-    exit 1
-  fi
-done
-echo "eco_rounds: FAIL violations left after 6 rounds"
-exit 1
+source flow/eco_rounds_loop.sh
+route_rounds "$build" "$build/logs/5_eco_" eco_rounds

@@ -21,25 +21,7 @@ rm -f "$build/eco_released_nets.txt" "$build/eco_keepouts.txt"
 cp "$build/eco_changed_nets.txt" "$build/eco_round_nets.txt"
 cp "$build/5_eco_edit.odb" "$build/5_eco_current.odb"
 cp "$build/5_eco_edit.def" "$build/5_eco_current.def"
-for round in 1 2 3 4 5 6; do
-  echo "metal_trial: round $round, $(wc -l < "$build/eco_round_nets.txt") nets"
-  status=0
-  ROUTE_ITERATIONS=24 routed flow/eco_route.tcl > "$build/logs/route_$round.log" 2>&1 || status=$?
-  if [ $status = 0 ]; then
-    $openroad flow/eco_splice.tcl > "$build/logs/splice_$round.log" 2>&1 || status=$?
-    grep '^eco_splice:' "$build/logs/splice_$round.log" || true
-    if [ $status = 0 ]; then
-      SOURCE_DB=$build/5_eco.odb $openroad flow/finish.tcl > "$build/logs/6_final.log" 2>&1
-      echo "metal_trial: routed in round $round"
-      exit 0
-    fi
-  else
-    tail -3 "$build/logs/route_$round.log"
-  fi
-  if [ $status != 2 ]; then
-    echo "metal_trial: round $round failed"
-    exit 1
-  fi
-done
-echo "metal_trial: violations left after 6 rounds"
-exit 1
+source flow/eco_rounds_loop.sh
+route_rounds "$build" "$build/logs/" metal_trial || exit 1
+SOURCE_DB=$build/5_eco.odb $openroad flow/finish.tcl > "$build/logs/6_final.log" 2>&1
+exit 0

@@ -125,4 +125,17 @@ Both revisions
 Broken copies
 -------------
 
-``make backend-checks-bad check-spares-bad`` with the 2.0 base's settings, in the clone on R20's base: check-slvt-bad, check-utilization-bad, scan-shift-bad, sram-hold-bad, clock-pair-bad, the five views copies and both spare-cell copies failed as expected. four-state-bad passed its broken input: its target replaced the reset synchronizer by release 1.0's path only, so under the patched sources of 1.1 and 2.0 the check ran on the unbroken file. The target now replaces the synchronizer among the RTL files in use and stops if it finds none or ties no reset pin; run again with the 2.0 base's settings in the working copy and with release 1.0's, it failed as expected on both. Under release 1.1 the same fault was present, and no record claims a four-state broken copy on the patched sources.
+``make backend-checks-bad check-spares-bad`` with the 2.0 base's settings, in the clone on R20's base: check-slvt-bad, check-utilization-bad, scan-shift-bad, sram-hold-bad, clock-pair-bad, the five views copies and both spare-cell copies failed as expected. four-state-bad passed its broken input: its target replaced the reset synchronizer by release 1.0's path only, so under the patched sources of 1.1 and 2.0 the check ran on the unbroken file. The target now replaces the synchronizer among the RTL files in use and stops if it finds none or ties no reset pin; run again with the 2.0 base's settings in the working copy and with release 1.0's, it failed as expected on both. Under release 1.1 the same fault was present, and no record claims a four-state broken copy on the patched sources. The same targets with the 2.0 refit's settings on R20N, in the working copy with the fixed four-state target: all 13 broken copies failed as expected (check-slvt-bad, check-utilization-bad, scan-shift-bad, four-state-bad, sram-hold-bad, clock-pair-bad, the five views copies and both spare-cell copies).
+
+After R20N and R20T
+-------------------
+
+- The rounds' loop, which ``flow/eco_rounds.sh`` had repeated from ``flow/metal_trial.sh``, is now one function in ``flow/eco_rounds_loop.sh`` that both source. The change came after R20N's ECO stage and R20T's routing, which ran the two copies. The trial's edit and routing were run again with the shared loop on R20's base in a scratch folder (by ``flow/metal_trial.sh``, outside make): round 1 routed the three nets with 0 violations, and the final DEF and netlist equal R20T's byte for byte (the GDS differs in its header's time stamp). The first form of that rerun stopped in the final stage's picture, because the script was started without make's ``QT_QPA_PLATFORM=offscreen``; the final stage alone was then run again with it. The ECO stage's rounds with the shared loop have not run: its next run is the next build of 2.0.
+- ``flow/eco_drvs.tcl`` was seen to fail once on a router report whose marker names no signal net (``eco_drvs: a marker ... names no signal net``), and to list ``net1206`` from R20N's route report.
+
+Not run
+-------
+
+- A release run of 2.0 that builds and signs off both revisions from one clean clone: R20's refit stopped, and R20N is a development continuation.
+- The metal-only trial of the refit: R20N misses its margins, so a trial on it would be repeated once the refit is fixed.
+- The refit's third attempt at its margins: a repair of setup and hold after the ECO stage's full reroute, with only its changed nets routed again.

@@ -42,7 +42,7 @@ R20 (`runs/r20_release_run.rst`) is 2.0's release run: one `make signoff THREADS
 | Metal-only trial: one spare buffer into one net, only changed nets routed | R20T: 3 nets routed again, 0 cells added or moved; setup, hold and clock pair unchanged | not run on R20N, which misses its margins (open) |
 | Sign-off verdict | `SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` | `SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record` (electrical only on a pending row with nothing left under it, since removed) |
 
-Every figure comes from the run named in its column: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. The comparison of the two 2.0 databases (R20's base and R20N) passed: the refit's frozen-only run against the base (ports, logic and pin order, spare cells included), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must, a refit with one spare flop renamed among them. Each own check's broken copies (`make v2-checks-bad`) failed on R20's base, the four-state copy once its target was fixed (below).
+Every figure comes from the run named in its column: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. The comparison of the two 2.0 databases (R20's base and R20N) passed: the refit's frozen-only run against the base (ports, logic and pin order, spare cells included), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must, a refit with one spare flop renamed among them. Each own check's broken copies (the targets of `make v2-checks-bad`) failed on R20's base and on R20N, the four-state copy once its target was fixed (below).
 
 What R20 showed, and what is open in 2.0:
 
@@ -50,7 +50,7 @@ What R20 showed, and what is open in 2.0:
 - The refit's margins: setup -4.9 ps at SS against +10 ps and hold +4.1 ps at FF against +5 ps (R20N), in `signoff/pending` after two attempts for setup and one for hold; both worst paths are the refit's own (the select net from `u_sequencer.parity` to the vector net's read multiplexers, and an SRAM write data input of the device evaluator's table). After its repairs and its full reroute the ECO stage read -48.6 ps of setup and -6.8 ps of hold on its own extraction, and the balance stage's swaps brought them to -4.9 and +4.2 ps. The next attempt is a timing repair after the full reroute with only the changed nets routed again, by the same rounds.
 - The metal-only trial of the refit, on a refit that meets its margins.
 - The release run: one `make signoff` from a clean clone that ends `SIGNOFF PASS` for both revisions.
-- `make v2-checks-bad` ran on R20's base only; the four-state check's broken copy had passed on the patched sources, since its target replaced only release 1.0's path of the reset synchronizer, and now replaces the file in use (it fails as it must on 1.0's and on 2.0's sources).
+- The four-state check's broken copy had passed on the patched sources of 1.1 and 2.0, since its target replaced only release 1.0's path of the reset synchronizer. It now replaces the file in use, and fails as it must on 1.0's and 2.0's sources; with it, every broken copy failed on R20's base and on R20N.
 
 R19 (`runs/r19_respin.rst`), the development build before R20, and R19T (`runs/r19t_metal_trial.rst`), the first metal-only trial, are kept as records. Release 1.1's figures (R18) and release 1.0's (R14) are in `doc/release_notes.rst` and their run records. LANES is 4: at the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units, and two lanes would halve the solve rate and miss the specification's 340-cycle step bound, so the cell count stays open against the plan (120,271 cells at 2.0's synthesis). Nothing was padded or left out to move the count.
 
