@@ -23,7 +23,7 @@ Figures of the release run R20 and of R20N
 R20 (``runs/r20_release_run.rst``) is one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of commit 16df7bb from a clean clone beside the locked files. It ended with an error after 3 h 23 min: the base was signed off, and the refit's ECO stage stopped on one routing violation. R20N carried the refit on from R20's route database in the working copy with the ECO rounds of commit a15dcd6.
 
 - Base (R20): ``SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, lock judged against the locked files. Setup +21.8 ps (func) and +140.1 ps (shift) at SS, hold +9.0 ps at FF, so both margins are met (release 1.1: +4.4 and +4.5 ps). IR drop 1.09% at 91.97 mW, of which the power check gives 40.76 mW internal, 8.90 mW switching, 2.31 mW leakage, 12.94 mW in the clock network and 60.48 mW in the macros. Every project check passed, with utilization 50.9% and SLVT 4.3%, the clock pair within 6.7 ps, and every register within 19.4 um of a spare group.
-- Base metal-only trial (R20T): one spare buffer put into one net, only the three changed nets routed in one round, no cell added, moved, resized or removed, and setup, hold and the clock pair equal to the base's. Its sign-off run passed every check but the record check, which had no row for it (the target now passes ``--record``).
+- Base metal-only trial (R20T): one spare buffer put into one net, only the three changed nets routed in one round, no cell added, moved, resized or removed, and setup, hold and the clock pair equal to the base's. Its whole sign-off run with ``--record`` ended ``SIGNOFF PASS kokopu_srs_v2_trial: 29 passed``, after a first run without ``--record`` had failed only the record check.
 - Refit (R20N): ``SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 26 passed; failed: slack, electrical, goals``. Setup -4.9 ps at SS on the select net from ``u_sequencer.parity`` to the vector net's read multiplexers (2 endpoints), hold +4.1 ps at FF on an SRAM write data input of the device evaluator's table. electrical failed only on its pending row for R19N's slew misses, which are gone. IR drop 1.37% at 92.77 mW. Utilization 57.1%, SLVT 4.6%, the clock pair within 8.1 ps, every register within 19.1 um of a spare group.
 - Both: the refit's frozen-only logic check against the base passed with the spare cells in both, the pin comparison gave release 1.0's table unchanged, and each broken copy failed as it must.
 

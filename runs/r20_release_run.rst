@@ -87,7 +87,7 @@ R20T: metal-only trial on R20's base
 
 - The edit took the same spare buffer and net as R19T: ``spare_g000_buf`` put between ``_008849_`` and its load ``_114940_/C`` (302.7 ps of setup slack at SS, 3.6 um of span), its input taken off the tie net ``spare_g000_lo``.
 - Round 1 routed the three changed nets with 0 violations in the scratch session and in the spliced database. No pin lacked an access point. Edit, routing and the final stage took 6 minutes (19:04 to 19:10 UTC).
-- The whole sign-off run (``signoff run signoff/kokopu_srs_v2_trial.toml -j 4``) ended ``SIGNOFF FAIL kokopu_srs_v2_trial (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults``. Every check passed but the record check, which found no row for the trial in ``runs/signoff.csv`` because the target ran without ``--record``; the target now passes ``--record``. frozen passed against R20's base final database (base_layers, logic, ports, pins and outline), and the goals passed: cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0 and nets_rerouted 3 (at most 20).
+- The whole sign-off run (``signoff run signoff/kokopu_srs_v2_trial.toml -j 4``) ended ``SIGNOFF FAIL kokopu_srs_v2_trial (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults``. Every check passed but the record check, which found no row for the trial in ``runs/signoff.csv`` because the target ran without ``--record``; the target now passes ``--record``. The same run again with ``--record`` (``signoff run signoff/kokopu_srs_v2_trial.toml -j 8 --record`` on the same trial database, 20:20 to 20:50 UTC) ended ``SIGNOFF PASS kokopu_srs_v2_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and its figures are R20T's rows in ``runs/signoff.csv``. frozen passed against R20's base final database (base_layers, logic, ports, pins and outline), and the goals passed: cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0 and nets_rerouted 3 (at most 20).
 - Against R20's base: setup +21.8 ps (func) and +140.1 ps (shift) at SS and hold +9.0 ps at FF, the base's figures to the last reported digit (0.02184 and 0.008998 ns in both), power 91.97 mW, wire length 855,019 um against 855,014 um. The clock pair on the trial's own extraction read -6.7 / +1.7 / +6.0 ps at SS / TT / FF, as the base.
 
 On R20's base, as on R19's, a metal-only change through a spare buffer routed only its own nets and moved no margin. The spare buffer's pins were placed before routing and had access, where the cells that 1.1's ECO added after routing did not (design review, case 23), which is consistent with the lack of access having caused the earlier failures; one trial of one buffer does not prove it.
@@ -101,7 +101,7 @@ R20's refit stopped in its ECO stage (above). Its build folder, with its floorpl
 - Balance: 368 s. The clock pair from +7.2 / +12.1 ps to -6.5 / +8.1 ps by 5 SLVT tree cells; hold from -6.8 to +4.2 ps by 5 RVT cells, the last path (an SRAM write data input of the device evaluator's table) with no cell left to swap; setup from -48.6 to -4.9 ps by 19 SLVT cells, with no cell left to swap; 1 slew driver to SLVT.
 - Final: 28 s.
 
-The whole sign-off run (``signoff run signoff/kokopu_srs_north_v2.toml -j 8 --record``) ended::
+The whole sign-off run (``signoff run signoff/kokopu_srs_north_v2.toml -j 8 --record``, 30 minutes after 38 minutes of waiting for the lock behind R20T's sign-off run) ended::
 
    SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record
 

@@ -312,7 +312,7 @@ Runs
      - 17,698 (sign-off's cell area)
    * - R20T
      - a15dcd6
-     - metal-only trial on R20's base: 3 nets routed in one round, no cell added or moved; whole sign-off run 29 passed, record failed (no row; the target now records)
+     - metal-only trial on R20's base: 3 nets routed in one round, no cell added or moved; whole sign-off run with --record SIGNOFF PASS (29 passed), after a first run without --record had failed the record check alone
      - +21.8 ps (SS, sign-off), unchanged
      - 0
      - +9.0 ps (FF, sign-off), unchanged

@@ -76,16 +76,31 @@ kokopu_srs_overrun,timed_endpoints,67242
 kokopu_srs_overrun,wire_length_um,861465
 kokopu_srs_v2,bench_pass_cycles,321
 kokopu_srs_v2,bench_quiet_step_cycles,324
-kokopu_srs_v2,cell_area_um2,17374
+kokopu_srs_v2,cell_area_um2,17527
 kokopu_srs_v2,core_area_um2,43473.3
 kokopu_srs_v2,die_area_um2,44433.3
 kokopu_srs_v2,excepted_endpoints,5828
 kokopu_srs_v2,exceptions,9
-kokopu_srs_v2,hold_slack_ns,0.006363
+kokopu_srs_v2,hold_slack_ns,0.008998
 kokopu_srs_v2,max_delays_ns,1
 kokopu_srs_v2,period_ns,1.111
-kokopu_srs_v2,power_mw,91.9501
-kokopu_srs_v2,setup_slack_ns,0.015993
+kokopu_srs_v2,power_mw,91.9694
+kokopu_srs_v2,setup_slack_ns,0.02184
 kokopu_srs_v2,synth_cells,120255
 kokopu_srs_v2,timed_endpoints,67242
-kokopu_srs_v2,wire_length_um,854871
+kokopu_srs_v2,wire_length_um,855014
+kokopu_srs_v2_trial,bench_pass_cycles,321
+kokopu_srs_v2_trial,bench_quiet_step_cycles,324
+kokopu_srs_v2_trial,cell_area_um2,17527
+kokopu_srs_v2_trial,core_area_um2,43473.3
+kokopu_srs_v2_trial,die_area_um2,44433.3
+kokopu_srs_v2_trial,excepted_endpoints,5828
+kokopu_srs_v2_trial,exceptions,9
+kokopu_srs_v2_trial,hold_slack_ns,0.008998
+kokopu_srs_v2_trial,max_delays_ns,1
+kokopu_srs_v2_trial,period_ns,1.111
+kokopu_srs_v2_trial,power_mw,91.9695
+kokopu_srs_v2_trial,setup_slack_ns,0.02184
+kokopu_srs_v2_trial,synth_cells,120255
+kokopu_srs_v2_trial,timed_endpoints,67242
+kokopu_srs_v2_trial,wire_length_um,855019

@@ -39,7 +39,7 @@ R20 (`runs/r20_release_run.rst`) is 2.0's release run: one `make signoff THREADS
 | Spare cells: 100 complete groups, ties, free outputs, every register within 30 um | pass; largest distance 19.4 um | pass; largest distance 19.1 um |
 | Own checks: scan shift, four-state, SRAM hold, full sweeps | pass (SRAM hold at least 12.2 ps) | pass, the base's eight chains (SRAM hold at least 4.1 ps) |
 | Views read back, Liberty model against the block's timing | pass; within 0.47 ps of 2,474 port figures | pass; within 0.57 ps |
-| Metal-only trial: one spare buffer into one net, only changed nets routed | R20T: 3 nets routed again, 0 cells added or moved; setup, hold and clock pair unchanged | not run on R20N, which misses its margins (open) |
+| Metal-only trial: one spare buffer into one net, only changed nets routed | R20T: `SIGNOFF PASS kokopu_srs_v2_trial`; 3 nets routed again, 0 cells added or moved; setup, hold and clock pair unchanged | not run on R20N, which misses its margins (open) |
 | Sign-off verdict | `SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` | `SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record` (electrical only on a pending row with nothing left under it, since removed) |
 
 Every figure comes from the run named in its column: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. The comparison of the two 2.0 databases (R20's base and R20N) passed: the refit's frozen-only run against the base (ports, logic and pin order, spare cells included), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must, a refit with one spare flop renamed among them. Each own check's broken copies (the targets of `make v2-checks-bad`) failed on R20's base and on R20N, the four-state copy once its target was fixed (below).
