@@ -145,7 +145,7 @@ full-sweeps:
 ci:
 	@mkdir -p $(LOGS)
 	$(MAKE) --no-print-directory ci-model
-	$(MAKE) --no-print-directory --jobs=5 --keep-going --output-sync=target ci-bench ci-overrun-bench ci-flow
+	$(MAKE) --no-print-directory --jobs=5 --keep-going --output-sync=target ci-bench ci-v2-bench ci-flow
 
 clean:
 	rm -rf $(B)

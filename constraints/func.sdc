@@ -87,9 +87,10 @@ set_output_delay {*}$fab_side -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 set resets [get_ports {core_rst_n fab_rst_n}]
-# Both resets are asynchronous at the ports and reach the logic through the reset
-# synchronizers' set pins and the handshake gates beside them, so their paths are bounded
-# instead of timed against a clock.
+# Both resets are asynchronous at the ports, so their paths are bounded instead of timed against
+# a clock. This bound ends at the reset synchronizers' set and reset pins. The paths on through
+# a synchronizer's set arc to the handshake outputs are not timed here, because OpenSTA times
+# no preset or clear arc by default. flow/check_reset_outputs.tcl times them on the final layout.
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from $resets

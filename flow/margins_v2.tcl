@@ -15,8 +15,8 @@ set margin_stage $::env(MARGIN_STAGE)
 # final wires came out longer than their global routes.
 set stage_margins {
   clock.tcl {setup 15 hold 15}
-  route.tcl {setup 22 hold 12 slew 35 cap 25}
-  eco.tcl   {setup 22 hold 12 slew 35 cap 25}
+  route.tcl {setup 22 hold 21 slew 35 cap 25}
+  eco.tcl   {setup 22 hold 21 slew 35 cap 25}
 }
 set stage_name [file tail $margin_stage]
 if {![dict exists $stage_margins $stage_name]} {

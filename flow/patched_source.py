@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A copy of the RTL, bench, model and cases with an ECO's patch applied, and its design file.
+"""A copy of the RTL, bench, model and cases with one or more patches applied in order, and its design file.
 
 The copy is made under build/, so that rtl/, tb/ and model/ keep the frozen release. The
 cases are written again by the patched model. The design file names the copy's files from
@@ -18,7 +18,7 @@ FOLDERS = ["rtl", "tb", "model", "tests"]
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("patch")
+    parser.add_argument("patches", nargs="+")
     parser.add_argument("out")
     args = parser.parse_args()
 
@@ -32,15 +32,16 @@ def main():
                         ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
     shutil.copy("design.json", source)
 
-    # PATCH
-    with open(args.patch) as patch:
-        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", source],
-                                stdin=patch, capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.exit(f"patched_source: {args.patch} does not apply\n{result.stdout}{result.stderr}")
-    rejects = [f for folder, _, files in os.walk(source) for f in files if f.endswith((".rej", ".orig"))]
-    if rejects:
-        sys.exit(f"patched_source: rejected or fuzzy hunks: {rejects}")
+    # PATCHES
+    for path in args.patches:
+        with open(path) as patch:
+            result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", source],
+                                    stdin=patch, capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.exit(f"patched_source: {path} does not apply\n{result.stdout}{result.stderr}")
+        rejects = [f for folder, _, files in os.walk(source) for f in files if f.endswith((".rej", ".orig"))]
+        if rejects:
+            sys.exit(f"patched_source: rejected or fuzzy hunks of {path}: {rejects}")
 
     # CASES
     result = subprocess.run([sys.executable, "model/make_cases.py"], cwd=source, capture_output=True, text=True)
@@ -65,7 +66,7 @@ def main():
     with open(os.path.join(args.out, "design.json"), "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
-    print(f"patched_source: {args.patch} applied in {source}, cases written, {args.out}/design.json")
+    print(f"patched_source: {' '.join(args.patches)} applied in {source}, cases written, {args.out}/design.json")
 
 
 if __name__ == "__main__":

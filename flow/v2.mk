@@ -1,11 +1,28 @@
 # RELEASE 2.0
-# Both revisions built anew from release 1.1's patched sources, with spare cells and the margin
-# for metal-only changes, each in a build folder of its own with 1.0's stage rules. Only these
-# targets set the variables that choose 2.0's scripts (PLACE_SCRIPT, MARGINS, ECO_ROUNDS, BALANCE_SCRIPT),
-# so that 1.0's stage keys stay as released.
+# Both revisions built anew from release 1.1's patched sources with the port repairs, with spare
+# cells and the margin for metal-only changes, each in a build folder of its own with 1.0's stage
+# rules. Only these targets set the variables that choose 2.0's scripts (PLACE_SCRIPT, MARGINS,
+# ECO_ROUNDS, BALANCE_SCRIPT), so that 1.0's stage keys stay as released.
 V2_BASE  ?= build/kokopu_srs_v2
 V2_NORTH ?= build/kokopu_srs_north_v2
-V2_SETTINGS = RTL_FILES="$(OVERRUN_FILES)" DESIGN_FILE=$(OVERRUN)/design.json CASE_DIR=$(OVERRUN)/src/tests/cases \
+
+# SOURCES
+# Release 1.1's patch and then the port repairs (RTL and bench), in a copy of their own.
+V2_SOURCE  := build/v2
+PORTS_PATCH := eco/ports/ports.patch
+V2_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(V2_SOURCE)/design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: v2-source ci-v2-bench
+v2-source:
+	$(PYTHON) flow/patched_source.py $(OVERRUN_PATCH) $(PORTS_PATCH) $(V2_SOURCE)
+
+ci-v2-bench: v2-source
+	@mkdir -p $(LOGS)
+	$(SIGNOFF) run signoff/kokopu_srs_v2.toml --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) \
+	  --out build/signoff/ci_v2_bench > $(LOGS)/ci_v2_bench.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(LOGS)/ci_v2_bench.log; exit $$status
+
+V2_SETTINGS = RTL_FILES="$(V2_FILES)" DESIGN_FILE=$(V2_SOURCE)/design.json CASE_DIR=$(V2_SOURCE)/src/tests/cases \
   PLACE_SCRIPT=flow/place_v2.tcl MARGINS=flow/margins_v2.tcl ECO_ROUNDS=flow/eco_rounds.sh \
   BALANCE_SCRIPT=flow/balance_v2.tcl BALANCE_EXTRA=constraints/shift.sdc \
   BASE_BUILD=$(V2_BASE) NORTH_BUILD=$(V2_NORTH) \
@@ -75,7 +92,7 @@ v2-compared-when-final:
 
 # CI
 # The patched sources come first, once for the patched bench group beside this.
-ci-flow: overrun-source
+ci-flow: v2-source
 	$(V2_BASE_MAKE) flow-placed
 
 # RELEASE 1.0'S INPUTS
@@ -95,7 +112,7 @@ signoff:
 	@rm -f $(V2_BASE).placed $(V2_BASE).final $(V2_NORTH).final
 	@status=0; \
 	$(MAKE) --no-print-directory release-1.0-inputs || exit 1; \
-	$(MAKE) --no-print-directory overrun-source || exit 1; \
+	$(MAKE) --no-print-directory v2-source || exit 1; \
 	$(MAKE) --no-print-directory --jobs=3 --output-sync=line v2-base v2-north v2-compared-when-final || status=1; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 include = ["signoff/kokopu_srs.limits.toml", "signoff/kokopu_srs_common.toml"]
-design = "build/overrun/design.json"
+design = "build/v2/design.json"
 patience = 4
 
 [files]
