@@ -3,7 +3,7 @@ Kokopu-SRS interface
 
 The tile is seen from outside through two streams on core_clk (step input and probe output), an AXI4-Lite register and table port on cfg_clk with its interrupt, the fabric pass-through on fab_clk, and the test ports. This note gives every port, register, table and frame format, and the outcome wherever two requests can meet on one address or resource. The arithmetic and the order of operations that the probe values follow are in the specification, section Solver arithmetic.
 
-This note describes release 1.1. It adds the step deadline (section Step deadline) to release 1.0, and section Changes from release 1.0 lists what an integrator sees of it.
+This note describes release 2.0. Release 1.1 added the step deadline (section Step deadline) to release 1.0, and release 2.0 keeps 1.1's ports and register map with four repairs of the run control and the status bits. Section Changes from release 1.0 lists what an integrator sees of both.
 
 Ports
 -----
@@ -96,7 +96,7 @@ Clocks and resets
 
 cfg_clk and core_clk form one synchronous pair. Signals between them are timed as ordinary synchronous paths, with no synchronizer. fab_clk serves only the pass-through, and no signal crosses between fab_clk and the other two clocks.
 
-Each reset port asserts asynchronously and is released through a two-stage synchronizer in each clock domain that it clears. While a reset is asserted, the handshake outputs of its domain are forced to 0 from the reset port onward in the same cycle, so no port accepts or offers a transfer while the logic behind it is in reset.
+Each reset port asserts asynchronously and is released through a two-stage synchronizer in each clock domain that it clears. While a reset is asserted, the handshake outputs of its domain are forced to 0 from the reset port onward in the same cycle, so no port accepts or offers a transfer while the logic behind it is in reset. The delay from a reset port's fall to each such output is at most one period of the output's clock less its output delay (specification, section Timing budgets), which leaves the receiver the budget that it has for any transfer: 556 ps to step_in_ready and probe_valid, 1,222 ps to the AXI4-Lite ready and valid outputs and irq, and 500 ps from fab_rst_n to pt_out_ctrl.
 
 .. list-table::
    :header-rows: 1
@@ -110,18 +110,18 @@ Each reset port asserts asynchronously and is released through a two-stage synch
      - Every register of the core_clk and cfg_clk logic returns to its reset value: RUN and every other register below, the bank roles (bank 0 committed), the element table parity (table 0), the step and update counts, the source vector, the region pattern, and the probe buffer, whose frames are lost. step_in_ready, probe_valid, irq and every AXI4-Lite ready and valid output are 0 while it is low, and probe_last is 0 from the first core_clk rising edge while it is low. SRAM contents are kept, except that a word whose write was under way at the assertion may hold either its old or its new value.
    * - fab_rst_n
      - 4 fab_clk cycles, with fab_clk running
-     - The pass-through control stages clear. pt_out_ctrl is 0 while fab_rst_n is low and until two fab_clk rising edges after the release have passed. pt_out_data is not reset and always follows pt_in_data two fab_clk edges later.
+     - The pass-through control stages clear. pt_out_ctrl is 0 while fab_rst_n is low and at the first four fab_clk rising edges after the release, and from the fifth edge it equals pt_in_ctrl of two edges before. pt_out_data is not reset and always follows pt_in_data two fab_clk edges later.
 
-The core side leaves reset first. Its synchronizer releases on the second core_clk rising edge after core_rst_n rises, and the cfg side follows on the second cfg_clk rising edge after that, because its synchronizer is fed from the core side's synchronized reset. An AXI4-Lite request that is presented in the first cycle after core_rst_n rises therefore waits for awready or arready, which rise once the cfg side is out of reset. A step packet can only be taken after the host has set RUN.
+The core side leaves reset first. Its synchronizer releases on the second core_clk rising edge after core_rst_n rises, and the cfg side follows on the second cfg_clk rising edge after that, because its synchronizer is fed from the core side's synchronized reset. An AXI4-Lite request that is presented in the first cycle after core_rst_n rises therefore waits for awready or arready, which rise at the first cfg_clk rising edge after the cfg side leaves reset, so a waiting request is taken at the second. A step packet can only be taken after the host has set RUN.
 
 Because the roles and the parity return to their reset values, the host must load Z, the device table and both element tables again after core_rst_n, before it sets RUN. fab_rst_n has no effect on the core and cfg logic, and core_rst_n none on the pass-through.
 
 Step input
 ----------
 
-A step packet has 1 + SOURCE_BEATS beats. Beat 0 holds the gate commands, bit d for device d (1 turns an IGBT on). The bit of a diode is ignored. Beat 1 + k holds sources 2k (bits 31:0) and 2k + 1 (bits 63:32) as FP32 currents injected into the nodes that SOURCE_NODE gives. step_in_last must be 1 on beat SOURCE_BEATS and 0 on every earlier beat.
+A step packet has 1 + SOURCE_BEATS beats. Beat 0 holds the gate commands, bit d for device d (1 turns an IGBT on). The bit of a diode is ignored. Beat 1 + k holds sources 2k (bits 31:0) and 2k + 1 (bits 63:32) as FP32 currents injected into the nodes that SOURCE_NODE gives. step_in_last must be 1 on beat SOURCE_BEATS and 0 on every earlier beat. The packet is framed by the SOURCE_BEATS value held at its first beat.
 
-Each source is added into the source vector as its beat is taken, in packet order (low half before high half). step_in_ready can fall between beats of a packet while an earlier addition into the same node is still in the adder, and rises again when that addition has finished.
+Each source is added into the source vector as its beat is taken, in packet order (low half before high half). step_in_ready can fall between beats of a packet while an earlier addition into the same node is still in the adder, and for no other reason, and rises again when that addition has finished.
 
 A packet whose step_in_last comes early (on a beat before beat SOURCE_BEATS) ends at that beat. A packet whose step_in_last is 0 on beat SOURCE_BEATS is discarded together with every further beat up to and including the next beat with step_in_last = 1. In both cases the packet is dropped. STATUS.FRAMING is set, no step runs and no frame is sent. step_in_ready stays 0 while the source vector is rebuilt from the committed histories and regions, so the dropped packet's sources have no effect on the next step.
 
@@ -141,7 +141,7 @@ Every step that is taken produces exactly one frame, in step order. Beat 0 is th
    * - 31:0
      - Step number, the value of STEP_COUNT before this step's commit (0 for the first step after reset)
    * - 39:32
-     - Iteration count I, the number of evaluations in the step (1 to the cap)
+     - Iteration count I, the number of evaluations in the step (1 to 15, never above the largest ITER_CAP in force during the step)
    * - 47:40
      - Update count U, the number of rank-one updates applied in the step, saturating at 255
    * - 48
@@ -171,12 +171,12 @@ Every step that is taken produces exactly one frame, in step order. Beat 0 is th
      - current of device 2j
      - current of device 2j + 1
 
-Node beats come in increasing j, then device beats in increasing j. The values are those of the step's last evaluation. The header is offered at the commit, and the data beats follow once the device currents have been formed (about 160 cycles later at LANES = 4), so probe_valid can be 0 between beats of one frame. A device current is the current from anode to cathode in the region that the device had during that evaluation's solve. The frame uses the mask values that the registers held when the packet's first beat was taken. When probe_ready is held at 0 the frames wait in the probe buffer, which holds five frames of the largest size, and step_in_ready stays 0 once the buffer cannot take another. No frame is lost or reordered.
+Node beats come in increasing j, then device beats in increasing j. The values are those of the step's last evaluation. The header is offered at the commit, and the data beats follow once the device currents have been formed (about 160 cycles later at LANES = 4), so probe_valid can be 0 between beats of one frame. A device current is the current from anode to cathode in the region that the device had during that evaluation's solve. The frame uses the mask values that the registers held when the packet's first beat was taken. When probe_ready is held at 0 the frames wait in the probe buffer, which holds five frames of any size (one 49-beat slot each), and step_in_ready stays 0 once the buffer cannot take another. No frame is lost or reordered.
 
 Host port
 ---------
 
-The AXI4-Lite slave takes one transaction at a time. A write is taken when AWVALID and WVALID are both 1, with awready and wready asserted together in that cycle. A read is taken when ARVALID is 1 and no write is taken in the same cycle. When a write and a read are offered in the same cycle, the write is taken first and the read after its response, so a read of the written address returns the new value. No further transaction is taken until the response of the current one has been handed over (BVALID and BREADY, or RVALID and RREADY). Address bits 1:0 are ignored. Writes honour wstrb byte by byte in registers and tables alike.
+The AXI4-Lite slave takes one transaction at a time. A write is taken when AWVALID and WVALID are both 1, with awready and wready asserted together in that cycle. A read is taken when ARVALID is 1 and no write is taken in the same cycle. The port chooses at the first rising edge at which it is free and a request is valid, the write if AWVALID and WVALID are both 1 and otherwise the read, and takes the chosen request at the next edge. When a write and a read are offered in the same cycle, the write is taken first and the read after its response, so a read of the written address returns the new value. No further transaction is taken until the response of the current one has been handed over (BVALID and BREADY, or RVALID and RREADY). Address bits 1:0 are ignored. Writes honour wstrb byte by byte in registers and tables alike.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -214,7 +214,7 @@ Registers
      - ID
      - RO
      - 0x53525302
-     - Identification and revision (revision 2 is release 1.1)
+     - Identification and revision (revision 2 is releases 1.1 and 2.0)
    * - 0x0004
      - CTRL
      - RW
@@ -234,12 +234,12 @@ Registers
      - ITER_CAP
      - RW
      - 8
-     - Bits 3:0, the largest number of evaluations in a step. 0 is taken as 1.
+     - Bits 3:0, the largest number of evaluations in a step. 0 is taken as 1, and a read returns the value written.
    * - 0x0014
      - SOURCE_BEATS
      - RW
      - 0
-     - Bits 3:0, source beats per packet (0 to 8). Values above 8 are taken as 8.
+     - Bits 3:0, source beats per packet (0 to 8). Values above 8 are taken as 8, and a read returns the value written.
    * - 0x0018
      - DENOM_MIN
      - RW
@@ -254,7 +254,7 @@ Registers
      - UPDATE_COUNT
      - RW
      - 0
-     - Updates applied since Z was last written or this register was written. A write of any value clears it.
+     - Updates applied since Z was last written or this register was written. A write with any byte strobe set clears the whole count, and one with no strobe set changes nothing.
    * - 0x0024
      - STEP_COUNT
      - RO
@@ -274,12 +274,12 @@ Registers
      - REGION_LO
      - RO
      - 0
-     - Region pattern of devices 31 to 0 (1 = on)
+     - Region pattern of devices 31 to 0 (1 = on), as it stands, which changes during the load after RUN and at each update of a step
    * - 0x0034
      - REGION_HI
      - RO
      - 0
-     - Region pattern of devices 63 to 32
+     - Region pattern of devices 63 to 32, as REGION_LO
    * - 0x0038
      - DEADLINE
      - RW
@@ -290,6 +290,8 @@ Registers
      - RW
      - 0
      - Bits 5:0, the node of source i (i = 0 to 15). 0 and values above 32 drop the source.
+
+Bits outside the listed fields read 0, and writes to them are ignored. ITER_CAP, DENOM_MIN, UPDATE_LIMIT and SOURCE_NODE can be written while a packet or a step is under way, and each acts from its next use: ITER_CAP at the decision after each evaluation (a cap at or below I ends the step there), DENOM_MIN and UPDATE_LIMIT at each update, and SOURCE_NODE[i] when the beat that carries source i is taken.
 
 irq is 1 while any of STATUS bits 4:1 and 6 is 1 together with its IRQ_ENABLE bit. A STATUS bit is set by its event (the beat that ends a misframed packet, or the commit of the step that raised the flag) and reads 1 from at most four cfg_clk cycles after that event. A write of 1 in the same cycle as a new event leaves the bit set, and irq follows the STATUS bits by at most one cfg_clk cycle. UPDATE_LIMIT is set when UPDATE_COUNT, after an update, is equal to or above UPDATE_LIMIT.
 
@@ -343,7 +345,7 @@ Device word i (i = 0 to 31) holds device 2i in bits 127:0 and device 2i + 1 in b
    * - 127:114, 111:110, 103:102
      - Not used by the solver, kept as written
 
-Element model m (m = 0 to 63) takes words 2m and 2m + 1 of an element table. Word 2m holds the companion conductance G (bits 31:0, FP32, S) and the history current J (bits 63:32, FP32, A). Word 2m + 1 holds node p (bits 5:0), node n (bits 13:8) and the kind (bit 16, 0 inductor and 1 capacitor), and its other bits are kept as written. The companion is a conductance G in parallel with a current source J, both from p to n. An unused model has p = n = 0. The host folds each G into Z.
+Element model m (m = 0 to 63) takes words 2m and 2m + 1 of an element table. Word 2m holds the companion conductance G (bits 31:0, FP32, S) and the history current J (bits 63:32, FP32, A). Node fields of device records and element words hold 0 to 32, and other values are not allowed. Word 2m + 1 holds node p (bits 5:0), node n (bits 13:8) and the kind (bit 16, 0 inductor and 1 capacitor), and its other bits are kept as written. The companion is a conductance G in parallel with a current source J, both from p to n. An unused model has p = n = 0. The host folds each G into Z.
 
 The step that reads element table t writes the updated models into the other table, both words of each, with J replaced and every other bit copied. STATUS.PARITY then changes.
 
@@ -357,7 +359,7 @@ Clearing RUN takes effect as follows.
 - If no beat of a packet has been taken, the solver stops at once. RUN clears on the cfg_clk rising edge after the one at which the write is taken (awready and wready both 1), and from that edge step_in_ready is 0 for a first beat. That edge comes one cfg_clk cycle before BVALID rises, so a host that waits for the write response never sees step_in_ready at 1 afterwards.
 - If a packet has begun, it is finished (or dropped), its step runs to its commit and history update, and the solver stops then.
 
-Before IDLE is set, the tile writes the region pattern back into bit 113 of device records 0 to 63, leaving every other bit of the words unchanged. A restart without a reload therefore loads the pattern that matches the committed Z, and the host can read it from the table. Setting RUN again while the solver is still stopping has no effect until IDLE is 1 (the register holds the value, and the solver starts once it has stopped).
+Before IDLE is set, the tile writes the region pattern back into bit 113 of device records 0 to 63, leaving every other bit of the words unchanged. A restart without a reload therefore loads the pattern that matches the committed Z, and the host can read it from the table. Setting RUN again while the solver is still stopping is held: IDLE stays 0, table accesses get SLVERR, and the solver starts again as soon as the write-back ends, with the pattern that it has just written back.
 
 Frames that are in the probe buffer keep draining while the solver is stopped.
 
@@ -402,7 +404,7 @@ Requests that meet
 Latency
 -------
 
-Step latency is counted in core_clk cycles from the rising edge that takes a packet's last beat to the rising edge at which the frame header is first offered with probe_valid = 1, with probe_ready held at 1 and the probe buffer empty. A step without a region change (I = 1, U = 0) takes at most 340 cycles. A step with U updates and I iterations takes at most 340 + 330 (U + I - 1) cycles.
+Step latency is counted in core_clk cycles from the rising edge that takes a packet's last beat to the rising edge at which the frame header is first offered with probe_valid = 1, with probe_ready held at 1 and the probe buffer empty. A step without a region change (I = 1, U = 0) takes at most 340 cycles. A step with U updates and I iterations takes at most 340 + 330 (U + I - 1) cycles. These bounds are for LANES = 4. With LANES = 2 the pass takes 512 cycles and the drain 16, and the bounds become 604 cycles for a quiet step and 604 + 594 (U + I - 1) in general.
 
 Step deadline
 -------------
@@ -443,3 +445,25 @@ Release 1.1 adds the step deadline and changes nothing else at the ports. Ports,
    * - Frame header bit 51
      - 0
      - overrun of the step
+
+Release 2.0 keeps release 1.1's ports, register map, ID and latencies. Its function differs from releases 1.0 and 1.1 in four cases, in each of which the earlier releases break a rule of this note:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - Table access taken after a RUN write that came while the solver was stopping
+     - one access in the cycle at the end of the write-back can be performed, and the pattern load that follows can take wrong region bits
+     - SLVERR, and the restart loads the pattern written back (section Run control)
+   * - ITER_CAP written during a step below the evaluations already run
+     - passed over until the count wraps at 16
+     - the step ends at its next decision
+   * - STATUS.ILL_COND and STATUS.UPDATE_LIMIT
+     - set at the update that raised them
+     - set at the commit of the step
+   * - STATUS.FRAMING after a misframed packet
+     - set once the dropped packet's additions have drained, which can be later than four cfg_clk cycles
+     - set within four cfg_clk cycles of the beat that ends the packet

@@ -20,7 +20,7 @@ Solver arithmetic
 
 Every operation is an IEEE-754 binary32 operation, correctly rounded to nearest even, with these fixed treatments. The reference model and the RTL follow them bit for bit.
 
-1. A subnormal input is taken as a zero of the same sign.
+1. A subnormal input, of a comparison too, is taken as a zero of the same sign.
 2. The exact result is rounded to a 24-bit significand with an unbounded exponent. A rounded magnitude below 2^-126 gives a zero with the sign of the exact result, and one of 2^128 or more gives an infinity of that sign.
 3. An exact zero sum is +0 unless both addends are -0. For a fused multiply-add the addends are the exact product and c. A product of a zero and a finite number is a zero with the XOR of the signs.
 4. A NaN input, inf times 0, inf - inf, 0/0 and inf/inf give the canonical NaN 0x7FC00000, and every NaN result is exactly that word. Infinities otherwise behave as in IEEE-754.
@@ -49,7 +49,7 @@ The devices whose on' differs from their region have changed.
 Update. For every changed device d, in increasing d, with Z the latest bank:
 
 1. dg = add(g_new, neg(g_old)), the conductance of the new region less that of the old.
-2. w[r] = add(Zc(a)[r], neg(Zc(k)[r])) for every r, where Zc(n) is column n - 1 of Z and Zc(0) is zero.
+2. w[r] = add(Zc(a)[r], neg(Zc(k)[r])) for every r, where Zc(n) is column n - 1 of Z and Zc(0) is +0.
 3. wd = add(W(a), neg(W(k))) and denom = fma(dg, wd, 1.0).
 4. ILL_COND is raised when not (|denom| >= DENOM_MIN), which includes a NaN.
 5. kk = div(dg, denom).
@@ -337,7 +337,7 @@ A core_clk stage has 1,111 ps, less 33 ps of uncertainty, about 60 ps for the cl
      - 3.0 ns
      - its clock at 10 ns
 
-Port delays count from the mean clock arrival at the port registers. Every input is driven by BUFx4_ASAP7_75t_R, clocks included, and every output drives 5 fF. The reset inputs are bounded by a set_max_delay of 1.0 ns. SLVT cells are kept to at most 28% of all cells, with LVT as the base flavour. Synthesis and the repairs map LVT and SLVT only. RVT cells stand only as the tap cells and, after the last routing, where the balance stage finds a hold path below zero at FF: the path's cells from its launching register on, the capturing register aside, then take RVT twins of the same footprint, which leave every wire as it is.
+Port delays count from the mean clock arrival at the port registers. Every input is driven by BUFx4_ASAP7_75t_R, clocks included, and every output drives 5 fF. The reset inputs are bounded by a set_max_delay of 1.0 ns up to the reset synchronizers. From each reset port through its synchronizer's asynchronous set to the handshake outputs of its domain, the bound is one period of that domain's clock less the output delay above (interface note, section Clocks and resets). OpenSTA times that arc only with preset and clear arcs enabled, so ``flow/check_reset_outputs.tcl`` times these paths on the final layout at SS, TT and FF. SLVT cells are kept to at most 28% of all cells, with LVT as the base flavour. Synthesis and the repairs map LVT and SLVT only. RVT cells stand only as the tap cells and, after the last routing, where the balance stage finds a hold path below zero at FF: the path's cells from its launching register on, the capturing register aside, then take RVT twins of the same footprint, which leave every wire as it is.
 
 Power
 -----
@@ -368,7 +368,7 @@ One ``make signoff`` from a clean checkout builds release 1.1: both revisions' 1
 Release 2.0: a base-layer respin with spare cells
 -------------------------------------------------
 
-Release 2.0 is a new implementation of both revisions from release 1.1's patched sources (ID 0x53525302), with spare cells for metal-only changes and a timing margin that such changes can live with. It is a drop-in for 1.1 at the chip level: every port, pin shape and pin coordinate, both outlines, the clocks, modes, targets and cycle latencies stay as they are. Only the base layers and their wiring are new. rtl/, tb/, the bench cases and the 1.1 patch do not change, and releases 1.0 and 1.1 still rebuild as released (``make signoff-1.0``, ``make signoff-1.1``).
+Release 2.0 is a new implementation of both revisions from release 1.1's patched sources with four repairs of the run control and the status bits (ID 0x53525302), with spare cells for metal-only changes and a timing margin that such changes can live with. It is a drop-in for 1.1 at the chip level: every port, pin shape and pin coordinate, both outlines, the clocks, modes, targets and cycle latencies stay as they are. Only the base layers and their wiring are new. The repairs are a second patch (``eco/ports/ports.patch``, with the bench's tests of them in ``eco/ports/bench.patch``) applied after 1.1's in a copy of the sources of its own (``build/v2``). rtl/, tb/, the bench cases and the 1.1 patch do not change, and releases 1.0 and 1.1 still rebuild as released (``make signoff-1.0``, ``make signoff-1.1``), with the behaviour that the interface note's section Changes from release 1.0 lists.
 
 The patched sources are synthesized by the 1.0 synthesis script and taken through the 1.0 flow's stages. 2.0's changes live in scripts of their own or behind make variables that only the 2.0 targets set, so 1.0's stage keys stay release 1.0's, and ``make signoff`` checks every input of those keys against its checksum at release 1.0 before it starts:
 

@@ -12,7 +12,7 @@ Every input other than the resets changes at a falling clock edge, or at a reset
 
 - Clocks. core_clk runs at ``+period_ns`` (1.111 ns, as phases of 555 and 556 ps). cfg_clk has twice that period and rises in the same time step as every other core_clk rising edge. fab_clk runs at 1.0 ns from its own phase.
 - Resets. Both resets are asserted from 0.2 ns and released after about eleven cfg_clk cycles. No output is judged before three cfg_clk edges of reset have passed, which lets a gate-level run start from random state.
-- Host thread. It reads the case file once, executes it from the top and is the only AXI4-Lite master. Every wait has a watchdog (2,000 cfg_clk cycles for an AXI4-Lite handshake, 30,000 core_clk cycles without progress for a packet, a frame, IDLE or step_in_ready). A frame whose header gives a longer latency bound (340 + 330 (U + I - 1) cycles) gets that bound instead. bready and rready are 1 in three cycles out of four, at random, so that response holding is exercised.
+- Host thread. It reads the case file once, executes it from the top and is the only AXI4-Lite master. Every wait has a watchdog (2,000 cfg_clk cycles for an AXI4-Lite handshake, 30,000 core_clk cycles without progress for a packet, a frame, IDLE or step_in_ready). A frame whose header gives a longer latency bound (340 + 330 (U + I - 1) cycles) gets that bound instead. bready and rready are 1 in three cycles out of four, at random, so that response holding is exercised. ``TR`` and ``H`` hold both at 1, so that their accesses follow each other as closely as the slave allows.
 - Step input driver. It offers the queued beats back to back, with junk data and last while valid is 0. In the ``sources`` run it leaves random gaps of one to three cycles after half the beats.
 - Core monitor. One always block on core_clk compares every probe beat taken with the head of the expected queue, checks probe_last, starts and ends the latency measurements, and checks the admission rules for the first beat of a packet.
 - Host interface monitor. One always block on cfg_clk follows the AXI4-Lite transactions and checks irq against shadows of STATUS and IRQ_ENABLE, bits 6 and 4:1.
@@ -56,16 +56,30 @@ One command is written per line, with numbers in hexadecimal and ``#`` starting 
      - wait until step_in_ready is 1
    * - ``WL offset``
      - AXI4-Lite write of DEADLINE (wstrb f, OKAY) with the count of the last measured step plus offset, modulo 2^16, so ``WL ffff`` is one below the count. The bench fails if no step has been measured.
+   * - ``CT n``
+     - wait until n core_clk cycles have passed since the edge that took the last AXI4-Lite transaction, so that the next one is offered at a fixed distance from it
+   * - ``TR addr``
+     - device table accesses back to back from addr on, a read and then a write of 0 to each 32-bit word in turn, wrapping within 0x2000 to 0x27FF, until step_in_ready is 1. Every access must be answered SLVERR and every read must return 0.
+   * - ``RP addr data mask``
+     - read addr until rdata equals data under mask, every read OKAY
+   * - ``H mask``
+     - STATUS read back to back through the step in flight and just past its commit, judged by the bench (section Status timing below)
    * - ``SWEEP first last`` ... ``END``
      - repeat the block for every value from first to last
    * - ``SAMPLE first last`` ... ``END``
      - repeat the block for sampled values from first to last (below)
    * - ``M label``
      - a label, printed with any failure
+   * - ``PART name``
+     - the start of a part of the run. The checks that the bench makes at the end of a run for the cases that it must reach are made at each ``PART`` and at ``Q``, for the part that ends there.
    * - ``Q``
      - end of the case
 
 The generator loads a table in full the first time in a run, because the macros start in an unknown state. After that it writes only the words that differ from what the model holds, for example to reload Z after a core reset, and it treats a bank or element table that a cut step may have been writing as unknown again. An element model with p = n = 0 is loaded as its node word alone, since none of its other bits reach the source vector or a frame. The generator also waits eight core_clk cycles (``C 8``) before a STATUS read that follows an event, because the interface note (section Registers) lets the bit take up to four cfg_clk cycles to read 1.
+
+A run can be made of parts, each of which begins with ``PART``. Every part after the first begins with a core reset (``Z c``), and the generator treats every table as unknown at the start of each part, so its first loads write every word again. A part's lines between its ``PART`` and the next, with the header line and a ``Q``, therefore make a case that can be run alone with ``+case`` and that differs from a run of its own only by the ``PART`` and ``Z c`` lines. Its labels start with the part's name (for example ``flag_timing/long_step``), so that a failure names the part.
+
+The model takes an ITER_CAP write during a step as the evaluation in which it lands and the value written. The evaluations from that one on are judged against the new value, and the step's result gives UPDATE_COUNT after each round of updates, which ``RP`` polls for before the write.
 
 The model has no cycle counts, so it leaves header bit 51 at 0 and, once a step has run with DEADLINE not 0, takes STATUS bit 6 out of the mask of its STATUS reads. The bench judges both from its own measurements (section Step deadline below). After a ``WL`` the model does not know DEADLINE either, and the generator does not read it back.
 
@@ -150,6 +164,31 @@ Runs
    * - overrun
      - a diode bank of 16 nodes (below). ID, DEADLINE reset value, read-back and byte strobes, IRQ_ENABLE bit 6 and a DECERR at 0x003C, then quiet steps with DEADLINE one below, equal to and one above the last count, with IRQ_ENABLE bit 6 clear and then set. RUN cleared in a step with DEADLINE one below and equal to the count. DEADLINE changed from 1 to 0xFFFF 309 to 326 cycles after the last beat, and a write of 1 to STATUS bit 6 311 to 330 cycles after it, one step for each cycle. Two steps of 204 passes against DEADLINE 0xFFFF and 0. A core reset in a step with OVERRUN set and enabled, read-backs of DEADLINE, IRQ_ENABLE and STATUS, and a step.
      - counts printed, every case of section Step deadline reached
+   * - restart
+     - a mesh of 12 nodes (sources on nodes 1 to 8) with 32 diodes and IGBTs, 13 of them on (REGION_LO 0x5294A529), and SOURCE_BEATS 4. A stop with nothing in flight, timed by polling IDLE, then 48 passes in which CTRL = 0 is written with nothing in flight and CTRL = 1 is offered 0x60 to 0x8F cycles after the edge that took it, one more each pass, so that it is taken from inside the region write-back to past its end. ``TR`` follows at once, then REGION_LO and REGION_HI and a step with every node and device of the circuit in the frame. Last, a stop and the region fields of device words 0 to 15.
+     - fails unless IDLE rose within the spread of the RUN writes (section Status timing)
+   * - host_timing
+     - the three parts below, in this order
+     - each part judged at its end
+
+Each part of host_timing judges the cycle at which something crosses between the host port and the solver, an ITER_CAP write reaching the step's next decision, or a step's flags and a misframed packet reaching STATUS and irq. All three use the diode bank of section Step deadline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Part
+     - Case content
+     - Bench behaviour
+   * - cap_write
+     - the diode bank on four nodes, with every diode changing region at every evaluation, so that each round has four updates. Steps at ITER_CAP 8 in which ITER_CAP is written once UPDATE_COUNT (``RP``) shows the updates ahead of evaluation 3, with 1, 2, 0, 3 and 5, and ahead of evaluation 2, with 1. Each step must end at its first decision with I at or above the value in force, with NONCONV set and the header counting the evaluations that ran (I = 3 and U = 8, I = 2 and U = 4, and I = 5 and U = 16 for the value 5). Then a step at ITER_CAP 4.
+     - plain
+   * - flag_timing
+     - the diode bank on 16 nodes with UPDATE_LIMIT 0 and DENOM_MIN 1e3 (0x447A0000), so that every update is ill-conditioned and reaches the limit, and IRQ_ENABLE 0x14. One step at ITER_CAP 6 (80 updates) and three at ITER_CAP 2 (16 updates), the last started a cycle later, each watched by ``H 16`` (NONCONV, ILL_COND and UPDATE_LIMIT) and then cleared
+     - ``H``, reads at the bound counted (section Status timing)
+   * - framing_timing
+     - SOURCE_BEATS 5 with every source on node 3, so that the beats wait on the adder, and IRQ_ENABLE 0x08. Packets of sources of 1.5 A whose last comes on beat 4 (early) or on beat 6 after a 0 on beat 5 (late), each started 16 or 17 cycles after a read, so that its ending beat falls on both phases of cfg_clk, and followed by a STATUS read after a wait of 0 to 16 cycles and a write of 1 to FRAMING 16 cycles later. The reads leave FRAMING to the bench. Then a well-framed step.
+     - STATUS reads counted by cycles after the ending beat (section Status timing)
 
 Checks
 ------
@@ -207,6 +246,20 @@ The workload run prints two figures:
 - ``FIGURE quiet_step_cycles``, the largest L over measured steps with U = 0 and I = 1 (Lq),
 - ``FIGURE pass_cycles``, the largest (L - Lq) / (U + I - 1), rounded up, over measured steps with updates.
 
+Status timing
+-------------
+
+The shadows take a step's flags from its header, which can come some cycles after the commit. ``H`` judges them against the commit itself, and so needs a measured step, whose commit is the edge three cycles before its header (interface note, section Step deadline). From the command to the header it reads STATUS back to back with rready at 1, so each read returns STATUS as it stood at the edge at which rvalid rose. At the header the bench checks that
+
+- no read answered at or before the commit showed a bit of the mask,
+- irq was 0 at every cfg_clk edge up to the commit, where IRQ_ENABLE holds no bit outside the mask.
+
+The header's flags then become surely set eight core_clk cycles after the commit, not after the header, so a STATUS read taken from that edge on must show them and irq must follow at the next cfg_clk edge (section Checks). H reads on until 24 cycles after the commit. A read takes about ten core_clk cycles, and one still in flight at the header would be taken after the bound. Where an earlier measured step had the same U and I, H therefore stops reading 24 cycles before the commit that its latency predicts, and offers the next read as many cfg_clk edges ahead of the bound as the slave took to take the earlier ones. The flag_timing part fails unless such a read was taken at the first cfg_clk edge of the bound, once with the commit on a cfg_clk edge and once with it between two.
+
+For FRAMING the bench counts the STATUS reads taken 0 to 16 core_clk cycles after the edge that took the beat ending a misframed packet, where that event is judged. The framing_timing part fails unless a read was taken exactly eight cycles after an early end and after a late one.
+
+In restart, the ``RP`` after a stop gives the edges of the last read that showed IDLE at 0 and of the first that showed 1, counted from the edge that took the CTRL = 0 write. The run fails unless both lie strictly between the nearest and the farthest RUN write ahead of a ``TR``, counted the same way, so that the sweep covers the end of the stop.
+
 Step deadline
 -------------
 
@@ -236,7 +289,7 @@ The whole sign-off run R08 (see ``runs/``) ran every bench run on the RTL of com
 
 ``tests/full_sweeps.sh`` passed on the RTL with the reset of ``probe_last`` (R09), which takes every cycle of the reset_core and run_stop ranges. With one expected beat changed in a copy of ``run_stop.txt`` in the build folder, it printed ``full_sweeps: FAIL run_stop`` and exited with 1.
 
-Most of the simulation time is spent in the design's multiply-add units, which are evaluated at every clock edge. The cases keep it short: the first load of each run writes every word once and later reloads write only the words that differ, the tables run reads every word back after the third pass only, the workload runs 38 steps, and the sweeps are sampled.
+Most of the simulation time is spent in the design's multiply-add units, which are evaluated at every clock edge. The cases keep it short: the first load of each run or part writes every word once and later reloads write only the words that differ, the tables run reads every word back after the third pass only, the workload runs 38 steps, and the sweeps are sampled.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -312,6 +365,50 @@ We broke a copy of the RTL in the build folder in nine ways and ran the overrun 
    * - DEADLINE 0 compared like any other value
      - fails at the first step, header bit 51 is 1
 
+Release 2.0
+~~~~~~~~~~~
+
+We ran the twelve runs on the release 2.0 sources (release 1.1's patched sources with the port repairs) through the sign-off command with four threads. All passed, and the bench check took 23 s with its build. The ten earlier runs kept their simulated times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Simulated time
+     - Wall clock
+   * - restart
+     - 142 us
+     - 0.99 s
+   * - host_timing
+     - 233 us
+     - 2.14 s
+
+Each part of host_timing also passed when run alone as a case of its own, in 70 us (cap_write), 89 us (flag_timing) and 74 us (framing_timing) of simulated time.
+
+In restart, IDLE read 0 in a read taken 128 cycles after the CTRL = 0 write and 1 in one taken 138 cycles after it, and the RUN writes were taken 100 to 146 cycles after it. Each ``TR`` made 46 to 50 accesses. The watched steps of flag_timing committed 27,606 (ITER_CAP 6) and 5,778 (ITER_CAP 2) cycles after their last beat, and three of the four reads after the commit were taken at the first cfg_clk edge of the bound. framing_timing took at least two STATUS reads at every distance from 5 to 16 cycles after the ending beat, for early and late ends alike.
+
+On the sources without the port repairs, the ten earlier runs pass and both new runs fail. Run alone on those sources, each part of host_timing fails on the fault that it was written for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run or part
+     - First failure without the repairs
+   * - restart
+     - ``write of 0 to 2024 after the RUN write: bresp 0, expected SLVERR``
+   * - cap_write
+     - ``step 0 (packet ending at case line 1363): 26004 cycles to the header, bound 21460 for U 64, I 1``
+   * - flag_timing
+     - ``STATUS read 00000024 answered at core cycle 32683, before the commit at 59919 (370 after the last beat)``
+   * - framing_timing
+     - ``irq is 0 with STATUS 000100 and IRQ_ENABLE 000100 set``
+
+The whole host_timing run stops at the first of these, in cap_write.
+
+The sign-off command, run for bench, coverage and mutants on the repaired sources, passed all three, with 17.1 s of RTL simulation over the twelve runs. Coverage reached 99.26% of lines (2,009 of 2,024) and 98.27% of branches (910 of 926). The mutant check with the default draw caught 29 of 30 mutants and 16 of 20 control mutants, and left the five survivors listed below.
+
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -354,7 +451,8 @@ Not checked
 -----------
 
 - The interface note does not say whether pt_out_ctrl follows pt_in_ctrl from the third or the fourth fab_clk edge after a release. On the third edge the bench accepts 0 or the input of two edges before.
-- The STATUS bound for NONCONV, ILL_COND and UPDATE_LIMIT is counted from the header, which can come some cycles after the commit, so a bit that is late by less than that gap passes.
+- Outside ``H``, the STATUS bound for NONCONV, ILL_COND and UPDATE_LIMIT is counted from the header, which can come some cycles after the commit, so a bit that is late by less than that gap passes. Only the steps of the flag_timing part are judged against the commit.
+- Whether an access of a ``TR`` met the cycle in which a stop ends cannot be seen at the ports. The restart sweep moves the RUN write one cycle a pass over more than six periods of the accesses (about seven core_clk cycles each) to meet it.
 - The interface note (section Run control) says that step_in_ready is 0 from the cycle after the write that clears RUN, with nothing in flight. The bench counts from the write's response. Counting from the cycle in which the write is taken would be stricter, and the note does not say which is meant.
 - The bench checks the probe buffer only from below, from the frames it knows are owed. It does not check that step_in_ready rises again once room, RUN and the previous step allow, except through the watchdogs.
 - Scan shift, the four-state start and the gate-level netlists are covered by their own scripts and by the sign-off command, not by this bench.

@@ -4,7 +4,7 @@
 .PHONY: cts route final views eco balance clock-reports final-clock-reports congestion-map \
         check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair backend-checks \
         check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad \
-        backend-checks-bad
+        backend-checks-bad reset-outputs reset-outputs-bad
 
 # Release 2.0 runs the tree, route and ECO scripts of release 1.0 under its own repair margins
 # (MARGINS, flow/margins_v2.tcl) and has a balance stage of its own. Both are empty or 1.0's
@@ -135,6 +135,17 @@ clock-pair: views
 	done; \
 	exit $$status
 
+# Each reset port to the handshake outputs of its domain, with preset and clear arcs timed, on
+# the routed database and its extracted parasitics, one session a corner
+reset-outputs: views
+	@status=0; \
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner DATABASE=$(B)/6_final.odb SPEF=$(B)/views/kokopu_srs.spef $(OPENROAD) flow/check_reset_outputs.tcl \
+	    > $(LOGS)/reset_outputs_$$corner.log 2>&1 || status=1; \
+	  grep -E "^$$corner +reset_outputs " $(LOGS)/reset_outputs_$$corner.log || tail -5 $(LOGS)/reset_outputs_$$corner.log; \
+	done; \
+	exit $$status
+
 four-state: $(B)/1_synth.v
 	WORK_DIR=$(B)/four_state_rtl tests/four_state.sh rtl $(RTL_FILES)
 	WORK_DIR=$(B)/four_state_netlist tests/four_state.sh netlist $(B)/1_synth.v
@@ -242,6 +253,18 @@ views-bad: views
 	$(call expect_failure,VIEW_STEP=netlist VIEW_MODE=func CORNER=SS SDC_FILE=$(BAD)/kokopu_srs_func.sdc $(STA) flow/views.tcl,views-sdc-bad)
 	awk '/^\*D_NET/ && !done && ++seen == 100 {skip = 1} skip && /^\*END/ {skip = 0; done = 1; next} !skip' $(B)/views/kokopu_srs_SS.spef > $(BAD)/kokopu_srs_SS.spef
 	$(call expect_failure,VIEW_STEP=netlist VIEW_MODE=func CORNER=SS SPEF_FILE=$(BAD)/kokopu_srs_SS.spef $(STA) flow/views.tcl,views-spef-bad)
+
+# The reset paths timed without preset and clear arcs, which leaves every output without a path,
+# and step_in_ready's output delay raised to 1,100 ps, which leaves it 11 ps of its period
+reset-outputs-bad: views
+	@mkdir -p $(BAD)
+	$(call expect_failure,CORNER=SS DATABASE=$(B)/6_final.odb SPEF=$(B)/views/kokopu_srs.spef PRESET_CLEAR_ARCS=0 \
+	  $(OPENROAD) flow/check_reset_outputs.tcl,reset-outputs-arcs-bad)
+	@grep -q 'no timed path' $(BAD)/reset-outputs-arcs-bad.log || { echo "reset-outputs-arcs-bad: no missing path named"; exit 1; }
+	(cat constraints/func.sdc; echo 'set_output_delay -clock core_clk -max 1100 [get_ports step_in_ready]') > $(BAD)/func_reset_outputs.sdc
+	$(call expect_failure,CORNER=SS DATABASE=$(B)/6_final.odb SPEF=$(B)/views/kokopu_srs.spef SDC_FILE=$(BAD)/func_reset_outputs.sdc \
+	  $(OPENROAD) flow/check_reset_outputs.tcl,reset-outputs-bound-bad)
+	@grep -q 'FAIL core_rst_n to step_in_ready' $(BAD)/reset-outputs-bound-bad.log || { echo "reset-outputs-bound-bad: step_in_ready not named"; exit 1; }
 
 backend-checks-bad:
 	@status=0; \

@@ -7,14 +7,34 @@ V2_BASE  ?= build/kokopu_srs_v2
 V2_NORTH ?= build/kokopu_srs_north_v2
 
 # SOURCES
-# Release 1.1's patch and then the port repairs (RTL and bench), in a copy of their own.
-V2_SOURCE  := build/v2
+# Release 1.1's patch, then the port repairs and the bench's tests of them, in a copy of their own.
+V2_SOURCE   := build/v2
 PORTS_PATCH := eco/ports/ports.patch
+BENCH_PATCH := eco/ports/bench.patch
 V2_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(V2_SOURCE)/design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: v2-source ci-v2-bench
 v2-source:
-	$(PYTHON) flow/patched_source.py $(OVERRUN_PATCH) $(PORTS_PATCH) $(V2_SOURCE)
+	$(PYTHON) flow/patched_source.py $(OVERRUN_PATCH) $(PORTS_PATCH) $(BENCH_PATCH) $(V2_SOURCE)
+
+# The bench's tests of the repairs on the sources without them: each new run must fail and every
+# other run pass.
+PORTS_BAD := build/v2_unrepaired
+PORTS_RUNS := restart host_timing
+.PHONY: ports-bench-bad
+ports-bench-bad:
+	$(PYTHON) flow/patched_source.py $(OVERRUN_PATCH) $(BENCH_PATCH) $(PORTS_BAD)
+	@mkdir -p $(LOGS)
+	-$(SIGNOFF) run signoff/kokopu_srs_v2.toml --only bench -j $(BENCH_THREADS) -D source=$(PORTS_BAD) \
+	  --out build/signoff/ports_bench_bad > $(LOGS)/ports_bench_bad.log 2>&1
+	@grep -E '^(PASS|FAIL|ERROR)|^ +fail' $(LOGS)/ports_bench_bad.log | cut -c1-200
+	@failed=$$(grep -oE '^ +fail run/test=[a-z_]+' $(LOGS)/ports_bench_bad.log | sed 's|.*=||' | sort | tr '\n' ' '); \
+	expected=$$(echo $(PORTS_RUNS) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	if grep -qE '^FAIL +bench' $(LOGS)/ports_bench_bad.log && [ "$$failed" = "$$expected" ]; then \
+	  echo "ports-bench-bad: failed as expected, in runs $$failed"; \
+	else \
+	  echo "ports-bench-bad: FAIL the runs that failed ($$failed) are not the repairs' runs ($$expected)"; exit 1; \
+	fi
 
 ci-v2-bench: v2-source
 	@mkdir -p $(LOGS)
@@ -27,7 +47,7 @@ V2_SETTINGS = RTL_FILES="$(V2_FILES)" DESIGN_FILE=$(V2_SOURCE)/design.json CASE_
   BALANCE_SCRIPT=flow/balance_v2.tcl BALANCE_EXTRA=constraints/shift.sdc \
   BASE_BUILD=$(V2_BASE) NORTH_BUILD=$(V2_NORTH) \
   SIGNOFF_STAGES="final views spare-list-view final-clock-reports congestion-map spare-map" \
-  BACKEND_CHECKS="check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair full-sweeps check-spares"
+  BACKEND_CHECKS="check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair reset-outputs full-sweeps check-spares"
 V2_BASE_MAKE = $(MAKE) --no-print-directory DESIGN=kokopu_srs_v2 BUILD_DIR=$(V2_BASE) REVISION=base \
   SIGNOFF_CONFIG=signoff/kokopu_srs_v2.toml PLACE_EXTRA=flow/spares.tcl $(V2_SETTINGS)
 # The refit places the base's spare list, and its chains take the base's placed order.
@@ -113,6 +133,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory release-1.0-inputs || exit 1; \
 	$(MAKE) --no-print-directory v2-source || exit 1; \
+	$(MAKE) --no-print-directory ports-bench-bad || status=1; \
 	$(MAKE) --no-print-directory --jobs=3 --output-sync=line v2-base v2-north v2-compared-when-final || status=1; \
 	exit $$status
 
@@ -121,8 +142,8 @@ signoff:
 .PHONY: v2-checks-bad
 v2-checks-bad:
 	@status=0; \
-	$(V2_BASE_MAKE) backend-checks-bad check-spares-bad || status=1; \
-	$(V2_NORTH_MAKE) backend-checks-bad check-spares-bad || status=1; \
+	$(V2_BASE_MAKE) backend-checks-bad check-spares-bad reset-outputs-bad || status=1; \
+	$(V2_NORTH_MAKE) backend-checks-bad check-spares-bad reset-outputs-bad || status=1; \
 	exit $$status
 
 # METAL-ONLY TRIAL

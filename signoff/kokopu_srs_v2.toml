@@ -1,6 +1,10 @@
 include = ["signoff/kokopu_srs.limits.toml", "signoff/kokopu_srs_common.toml"]
-design = "build/v2/design.json"
+design = "$source/design.json"
 patience = 4
+
+# The sources' copy, which the port repairs' broken copy replaces by one without them
+[vars]
+source = "build/v2"
 
 [files]
 synth = "build/kokopu_srs_v2/1_synth.v"
