@@ -172,6 +172,36 @@ The faults below were found in the plan before design work, by working concrete 
      - high
      - Under release 2.0 the ECO stage (``flow/eco_rounds.sh``) reads the count through ``flow/eco_drvs.tcl``, which lists the signal nets that the router's report names and lets the stage write its database, and then routes only those nets again in the rounds of the metal-only trial. It fails if a marker names no signal net or if six rounds leave a marker at a routed net.
      - R20N (``runs/r20_release_run.rst``): the stage listed ``net1206``, and round 1 routed it with 0 violations in the scratch session and in the spliced database. A run of the whole stage from a clean clone is open.
+   * - 37
+     - A RUN write taken while the solver is still stopping lets one table access through. When the region write-back ends with RUN already 1, the sequencer spends one cycle in its idle state, the table port takes a waiting request in that cycle, and the pattern load that starts at the next edge shares the device table's output register with the host's read-modify-write, so the restart loads wrong region bits (releases 1.0 and 1.1).
+     - high
+     - The table port's idle input is the sequencer's idle state with RUN at 0, so that cycle answers SLVERR (``eco/ports/ports.patch``).
+     - Bench run restart: 48 RUN writes swept across the end of the write-back, back-to-back table accesses until step_in_ready rises, each required to get SLVERR, then REGION and a full frame. It fails on the sources without the repair (``make ports-bench-bad``).
+   * - 38
+     - A decision compares the evaluation count with ITER_CAP for equality. A cap written during a step below the evaluations already run is passed over until the 4-bit count wraps at 16, which breaks the real-time bound that the cap holds.
+     - medium
+     - Both comparisons (the decision and the start of the currents) are at or above the cap, so the step ends at its next decision.
+     - Bench run host_timing, part cap_write: caps lowered to 0, 1, 2, 3 and 5 and raised from 2 to 8 during a step, judged against the model, which takes the new cap from the next decision on.
+   * - 39
+     - ILL_COND and UPDATE_LIMIT reach STATUS and irq at the update that raises them, where the interface note sets a STATUS bit at the commit of the step.
+     - medium
+     - The step's flags are set from the conditions, and both events are raised in the commit cycle from them, as NONCONV is.
+     - Bench run host_timing, part flag_timing: STATUS read back to back through a step and past its commit, with no flag and no irq allowed up to the commit and both required eight core_clk cycles after it.
+   * - 40
+     - FRAMING is raised once a dropped packet's additions have drained through the same-node interlock, which can be later than the four cfg_clk cycles that the interface note allows after the beat that ends the packet.
+     - medium
+     - A flag registered from the edge that takes the ending beat of a misframed packet raises the event. The rebuild of the source vector still waits for the adder.
+     - Bench run host_timing, part framing_timing: early and late ends with the additions queued on one node, STATUS read 0 to 16 core_clk cycles after the ending beat on both phases of cfg_clk.
+   * - 41
+     - The reset ports' set_max_delay ends at the synchronizers' set and reset pins, because OpenSTA times no preset or clear arc by default. The paths on through a synchronizer to the handshake outputs, which the interface note forces to 0 in the same cycle, were bounded nowhere.
+     - medium
+     - The bound is one period of the output's clock less its output delay (interface note, section Clocks and resets). ``flow/check_reset_outputs.tcl`` times each reset port to its domain's handshake outputs with preset and clear arcs enabled at SS, TT and FF on the final layout, and fails on a missing path or one over its bound.
+     - ``make reset-outputs`` in 2.0's own checks; ``make reset-outputs-bad`` fails it without the arcs (every output without a path) and with step_in_ready's output delay raised to 1,100 ps.
+   * - 42
+     - Release 2.0's hold repair margins (12 ps at the route and ECO stages) sat 9 ps below the specification's own rule, the target plus the shift that the ECO stage's full reroute gave (5 + 16 ps).
+     - medium
+     - The ECO stage, whose repair is the last ahead of the full reroute, repairs hold to 21 ps on the extracted wires. The route stage's hold repair keeps 12 ps, because it runs on global routes and routes each new buffer's nets again: at 21 ps it had not ended after 70 minutes on 10,251 endpoints in the base (R21's first start). ``flow/margins_v2.tcl``, specification, section Release 2.0.
+     - The release run's ECO logs (``margins: repair_timing -hold -hold_margin 21``) and the sign-off hold figures of each revision.
 
 Notes on threshold-voltage swap passes
 --------------------------------------

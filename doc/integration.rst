@@ -313,7 +313,7 @@ Software written for release 1.0 runs unchanged on release 1.1, because DEADLINE
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of release 1.1's design in both outlines. Its function, ID (0x53525302), ports, pin shapes and coordinates, outlines, clocks, port budgets, power pins and keep-outs are release 1.1's, so it drops into a 1.1 floorplan without change. The GDS, netlist, SPEF, Liberty and LEF views are new, since every cell and wire was placed and routed again, and the Liberty arcs and the clock insertion delays of the views move by a few picoseconds against 1.1's. The chip's timing must therefore be run again on the 2.0 views.
+Release 2.0 is a new layout of release 1.1's design in both outlines, with four repairs of the run control and the status bits that the interface note lists (section Changes from release 1.0). Its ID (0x53525302), ports, pin shapes and coordinates, outlines, clocks, port budgets, power pins and keep-outs are release 1.1's, so it drops into a 1.1 floorplan without change. The GDS, netlist, SPEF, Liberty and LEF views are new, since every cell and wire was placed and routed again, and the Liberty arcs and the clock insertion delays of the views move by a few picoseconds against 1.1's. The chip's timing must therefore be run again on the 2.0 views.
 
 Spare cells and metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

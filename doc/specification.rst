@@ -409,7 +409,7 @@ The base chooses the list (names, cells, each flop's clock) and writes it to its
 Margins
 ~~~~~~~
 
-A metal-only change can neither resize nor swap a base cell, so the margin must be in the layout before tapeout. Each revision must have at least +10 ps of setup at SS in func and shift and +5 ps of hold at FF as sign-off measures them. The ECO stage routes every signal net again after its repair, and in release 1.0 that moved the worst setup path by up to 12 ps and hold by up to 16 ps (records R13 and R14). Each repair ahead of it therefore aims at the target plus that shift:
+A metal-only change can neither resize nor swap a base cell, so the margin must be in the layout before tapeout. Each revision must have at least +10 ps of setup at SS in func and shift and +5 ps of hold at FF as sign-off measures them. The ECO stage routes every signal net again after its repair, and in release 1.0 that moved the worst setup path by up to 12 ps and hold by up to 16 ps (records R13 and R14). Each repair ahead of it therefore aims at the target plus that shift, 22 ps of setup and 21 ps of hold, except the route stage's hold repair. That repair runs on global routes and routes each new buffer's nets again, which at 21 ps (10,251 endpoints in the base) had not ended after 70 minutes (record R21), so it keeps 12 ps, and the ECO stage repairs hold to 21 ps on the extracted wires ahead of the reroute:
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +422,7 @@ A metal-only change can neither resize nor swap a base cell, so the margin must 
      - 15
    * - Route
      - 22
-     - 21
+     - 12
    * - ECO
      - 22
      - 21

@@ -6,7 +6,10 @@
 # Release 2.0 needs +10 ps of setup at SS and +5 ps of hold at FF after the balance stage.
 # The ECO stage routes every signal net again after its repair, and that reroute moved the
 # worst setup path by up to 12 ps and hold by up to 16 ps in release 1.0 (R13N, R14 records),
-# so each repair ahead of it aims at the target plus that shift.
+# so each repair ahead of it aims at the target plus that shift. The route stage's hold repair
+# is the exception and keeps 12 ps. It runs on global routes and routes each new buffer's nets
+# again, which at 21 ps (10,251 endpoints) had not ended after 70 minutes in R21, and the ECO
+# stage repairs hold to 21 ps on the extracted wires ahead of the reroute all the same.
 set margin_stage $::env(MARGIN_STAGE)
 #
 # The slew and capacitance margins of the route and ECO stages' repair_design rise from 25 and
@@ -15,7 +18,7 @@ set margin_stage $::env(MARGIN_STAGE)
 # final wires came out longer than their global routes.
 set stage_margins {
   clock.tcl {setup 15 hold 15}
-  route.tcl {setup 22 hold 21 slew 35 cap 25}
+  route.tcl {setup 22 hold 12 slew 35 cap 25}
   eco.tcl   {setup 22 hold 21 slew 35 cap 25}
 }
 set stage_name [file tail $margin_stage]
