@@ -4,36 +4,41 @@ Kokopu-SRS release notes
 Release 2.0 (not released)
 --------------------------
 
-Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It is a drop-in for release 1.1: function, ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are unchanged, and the GDS, netlist and views are new (integration note, section Release 2.0). Its release run R20 signed off the base but not the refit, so 2.0 is not released; release 1.1 stays the current release.
+Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It also repairs four behaviours at the ports in which releases 1.0 and 1.1 break the interface note (section Changes from release 1.0): a table access taken after a RUN write that came while the solver was stopping, an ITER_CAP lowered during a step, ILL_COND and UPDATE_LIMIT raised before the commit, and a late FRAMING. ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are release 1.1's, and the GDS, netlist and views are new (integration note, section Release 2.0). Its release run with the repairs, R21, did not reach sign-off, so 2.0 is not released; release 1.1 stays the current release.
 
 What 2.0 changes
 ~~~~~~~~~~~~~~~~
 
-- ``make signoff`` now builds release 2.0. It first checks every input of release 1.0's stage keys against its checksum at release 1.0, then builds both revisions from the patched sources with the 1.0 synthesis script and the 1.0 flow's stages, with placement by ``flow/place_v2.tcl`` (spare cells after the scan stitch, ``flow/spares.tcl``), the 1.0 tree, route and ECO scripts under 2.0's repair margins (``flow/margins_v2.tcl``), the ECO stage's rounds for violations left by its full reroute (``flow/eco_rounds.sh``, ``flow/eco_drvs.tcl``), and 2.0's balance stage (``flow/balance_v2.tcl``, which times every swap in func and shift and keeps nets 5% inside the slew and capacitance limits). Only the 2.0 targets set these, and 1.0's stage keys are unchanged.
+- ``make signoff`` builds release 2.0. It first checks every input of release 1.0's stage keys against its checksum at release 1.0, then writes 2.0's copy of the sources (``build/v2``: 1.1's patch, the RTL repairs ``eco/ports/ports.patch`` and the bench's tests of them ``eco/ports/bench.patch``), runs those tests on a copy without the RTL repairs, where exactly the runs restart and host_timing must fail (``make ports-bench-bad``), and builds both revisions with the 1.0 synthesis script and the 1.0 flow's stages, with placement by ``flow/place_v2.tcl`` (spare cells after the scan stitch, ``flow/spares.tcl``), the 1.0 tree, route and ECO scripts under 2.0's repair margins (``flow/margins_v2.tcl``), the ECO stage's rounds for violations left by its full reroute (``flow/eco_rounds.sh``, ``flow/eco_drvs.tcl``), and 2.0's balance stage (``flow/balance_v2.tcl``, which times every swap in func and shift and keeps nets 5% inside the slew and capacitance limits). Only the 2.0 targets set these. 1.0's stage commands are unchanged, and its only changed input is the comment of func.sdc's section RESETS.
+- The ECO stage repairs hold to 21 ps, the target plus the shift of its full reroute; the route stage's hold repair keeps 12 ps (specification, section Release 2.0, Margins).
+- The reset-output check (``flow/check_reset_outputs.tcl``) times each reset port to the handshake outputs of its domain with preset and clear arcs at SS, TT and FF, against one period of the output's clock less its output delay (interface note, section Clocks and resets), and ``make reset-outputs-bad`` shows it failing.
+- The bench has two more runs, restart and host_timing, twelve in all (testbench note).
 - The refit takes the base's spare list and chain order, so both revisions are one logic; ``signoff/kokopu_srs_north_v2_logic.toml`` holds it, and ``make spare-name-bad`` shows it failing on a refit with one spare flop renamed.
 - Each 2.0 configuration's frozen start is its revision's 1.0 floorplan database, so the release run builds no 1.1 stage.
-- The spare-cell check (``flow/check_spares.tcl``) runs on both revisions in ``make signoff``, and ``make check-spares-bad`` shows it failing on a database with a group removed and on one with a spare flop's SE left open. The scan shift simulation and the floorplan check leave spare flops out.
-- ``make metal-trial-base`` and ``make metal-trial-north`` put one spare buffer into one net of a copy of each final database, route only the changed nets by the ECO rounds, and sign the result off (whole run, with ``--record``) against the 2.0 database with frozen base layers and logic and at most 20 nets routed again.
-- ``make v2-checks-bad`` runs each own check's broken copies on both 2.0 databases. The four-state check's broken copy now replaces the reset synchronizer among the RTL files in use; before, under the patched sources of 1.1 and 2.0, it ran on the unbroken file and passed.
-- ``make signoff-1.1`` builds release 1.1 as released and stops if a 1.0 final database is not release 1.0's. CI's flow is now 2.0's base through global placement.
+- The spare-cell check (``flow/check_spares.tcl``) runs on both revisions in ``make signoff``, and ``make check-spares-bad`` shows it failing on a database with a group removed and on one with a spare flop's SE left open.
+- ``make metal-trial-base`` and ``make metal-trial-north`` put one spare buffer into one net of a copy of each final database, route only the changed nets by the ECO rounds, and sign the result off against the 2.0 database with frozen base layers and logic and at most 20 nets routed again.
+- ``make v2-checks-bad`` runs each own check's broken copies on both 2.0 databases. CI runs the bench groups of release 1.0 and of 2.0's sources, and 2.0's base through global placement.
 
-Figures of the release run R20 and of R20N
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the release run R21
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-R20 (``runs/r20_release_run.rst``) is one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of commit 16df7bb from a clean clone beside the locked files. It ended with an error after 3 h 23 min: the base was signed off, and the refit's ECO stage stopped on one routing violation. R20N carried the refit on from R20's route database in the working copy with the ECO rounds of commit a15dcd6.
+R21 (``runs/r21_release_run.rst``) is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` in a clean clone beside the locked files, restarted once from commit e754add after the route stage's hold repair at 21 ps could not finish. It reached the ECO stage of both revisions and has no sign-off verdict.
 
-- Base (R20): ``SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, lock judged against the locked files. Setup +21.8 ps (func) and +140.1 ps (shift) at SS, hold +9.0 ps at FF, so both margins are met (release 1.1: +4.4 and +4.5 ps). IR drop 1.09% at 91.97 mW, of which the power check gives 40.76 mW internal, 8.90 mW switching, 2.31 mW leakage, 12.94 mW in the clock network and 60.48 mW in the macros. Every project check passed, with utilization 50.9% and SLVT 4.3%, the clock pair within 6.7 ps, and every register within 19.4 um of a spare group.
-- Base metal-only trial (R20T): one spare buffer put into one net, only the three changed nets routed in one round, no cell added, moved, resized or removed, and setup, hold and the clock pair equal to the base's. Its whole sign-off run with ``--record`` ended ``SIGNOFF PASS kokopu_srs_v2_trial: 29 passed``, after a first run without ``--record`` had failed only the record check.
-- Refit (R20N): ``SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 26 passed; failed: slack, electrical, goals``. Setup -4.9 ps at SS on the select net from ``u_sequencer.parity`` to the vector net's read multiplexers (2 endpoints), hold +4.1 ps at FF on an SRAM write data input of the device evaluator's table. electrical failed only on its pending row for R19N's slew misses, which are gone. IR drop 1.37% at 92.77 mW. Utilization 57.1%, SLVT 4.6%, the clock pair within 8.1 ps, every register within 19.1 um of a spare group.
-- Both: the refit's frozen-only logic check against the base passed with the spare cells in both, the pin comparison gave release 1.0's table unchanged, and each broken copy failed as it must.
+- ``make ports-bench-bad`` passed in the run: without the RTL repairs exactly the runs restart and host_timing failed.
+- Synthesis: 120,439 cells (21,405 um2). Placement, tree and route passed in both revisions, and each route stage's detailed routing ended with 0 violations (peaks 31.1 and 32.2 GB).
+- The ECO stage read -2.3 ps (base) and -15.9 ps (refit) of setup on its extraction before its repair, against -22.4 and -69.1 ps in R20 and R20N.
+- Its hold repair at 21 ps inserted 10,321 (base) and 8,113 (refit) buffers, +4.2% and +3.3% of cell area, mostly on scan hops.
 
 Open items
 ~~~~~~~~~~
 
-- The refit's margins: setup (-4.9 ps against +10 ps, two attempts) and hold (+4.1 ps against +5 ps, one attempt) stand in ``signoff/pending``. The ECO stage's full reroute moves the refit's select net by tens of picoseconds after its repair, and the balance stage runs out of cells to swap. The next attempt is a timing repair after the full reroute, with only its changed nets routed again.
-- The metal-only trial of the refit, on a refit that meets its margins.
-- The release run of 2.0 that ends ``SIGNOFF PASS`` for both revisions from one clean clone.
+- A release run of 2.0 with the port repairs that ends ``SIGNOFF PASS`` for both revisions.
+- The hold margin: 21 ps ahead of the full reroute costs about ten thousand buffers a revision and likely both utilization bands (record R21). The next attempt repairs, after the full reroute, only the endpoints that it leaves below the target, with only their nets routed again.
+- The refit's margins, open since R20N (setup -4.9 ps, hold +4.1 ps, in ``signoff/pending``), and the refit's metal-only trial.
+- The reset-output check on a final layout, and its second broken copy.
 - The items of releases 1.1 and 1.0 below that concern the design (cell count against the plan, the bench's step-count wrap) stay open in 2.0.
+
+Earlier runs of 2.0: R20 and R20N (``runs/r20_release_run.rst``), before the port repairs, signed off the base (setup +21.8 ps, hold +9.0 ps) and missed the refit's margins (setup -4.9 ps, hold +4.1 ps); R20T signed off the base's metal-only trial with no cell added or moved and three nets routed again.
 
 Release 1.1
 -----------

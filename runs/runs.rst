@@ -319,6 +319,24 @@ Runs
      - 0
      - 0 (routing, DRC and LVS pass)
      -
+   * - R21
+     - c1ac515, e754add
+     - release run of 2.0 with the port repairs in a clean clone beside the locked files; first start stopped in the route stage's hold repair at 21 ps, restart from e754add reached the ECO stage (10,321 hold buffers at 21 ps) and was ended by the session's stop with no verdict
+     - +19.2 ps (route stage, global routes); -2.3 ps (ECO stage's extraction)
+     -
+     - +7.9 ps (route stage, global routes)
+     - 0
+     - 0 (route stage's detailed routing)
+     - 21,405 (synthesis)
+   * - R21N
+     - c1ac515, e754add
+     - the refit of R21: route stage passed, ECO stage's repair done (8,113 hold buffers), ended by the stop while waiting for the lock
+     - +12.3 ps (route stage, global routes); -15.9 ps (ECO stage's extraction)
+     -
+     - +2.9 ps (route stage, global routes)
+     - 0
+     - 0 (route stage's detailed routing)
+     - 21,405 (synthesis)
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 

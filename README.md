@@ -2,57 +2,47 @@
 
 Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics simulator for hardware-in-the-loop test. Each simulation step it solves the nodal equations of a 32-node converter subcircuit whose diodes and IGBTs are two-region piecewise-linear devices, re-evaluates every device's region, and repeats until the region pattern settles or an iteration cap is reached. The inverse of the conductance matrix is kept in FP32, and each region change is applied as a rank-one update. The tile is one flat ASAP7 block, `kokopu_srs`, at 900 MHz with 16 SRAM macros: four solve lanes with a fused multiply-add and three banks each, a device evaluator, an element unit for the inductor and capacitor companions, a probe buffer, a step sequencer, an AXI4-Lite host port, and a two-stage fabric pass-through on its own clock.
 
-![Base revision of release 2.0 with its spare cells marked, gates and ties in cyan and flops in magenta (R20, the release run)](runs/layout_v2_spares_r20.png)
+![Base revision of release 2.0 before the port repairs, with its spare cells marked, gates and ties in cyan and flops in magenta (R20, the last 2.0 layout signed off)](runs/layout_v2_spares_r20.png)
 
-![Refit (north) of release 2.0 with its spare cells marked (R20N)](runs/layout_north_v2_spares_r20.png)
+![Refit (north) of release 2.0 before the port repairs, with its spare cells marked (R20N)](runs/layout_north_v2_spares_r20.png)
 
 ## Releases
 
-**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0 is not signed off: in its release run R20 the base passed and the refit did not reach sign-off, and the refit carried on from that run (R20N) misses its margins (below).**
+**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0 is not signed off. Its sources now carry four port repairs, and their release run R21 did not reach sign-off in this session (below); before the repairs, R20 signed off the base and the refit missed its margins (R20N).**
 
 | Release | What it is | Rebuilt by | State |
 | --- | --- | --- | --- |
 | 1.0 | Both revisions, base and refit (north), from rtl/ | `make signoff-1.0` | signed off (R14, commit e4fdfe4) |
 | 1.1 | 1.0 with the step deadline, as an ECO on each 1.0 final database | `make signoff-1.1` | `SIGNOFF OPEN` on nets_rerouted (R18, commit 44d4981); final databases in `runs/release_1.1.sha256` |
-| 2.0 | 1.1's design placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | not signed off: base `SIGNOFF PASS` in the release run R20 (commit 16df7bb), refit open (R20N, commit a15dcd6) |
+| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | not signed off: R21 (commit e754add) reached the ECO stage; before the repairs, base `SIGNOFF PASS` in R20 (commit 16df7bb), refit open (R20N) |
 
-Release 2.0 changes nothing at the block's boundary. Its function and ID (0x53525302) are release 1.1's, and every port, pin shape and coordinate, both outlines, the clocks, port budgets, power pins and keep-outs are those of releases 1.0 and 1.1, so it drops into a 1.1 floorplan. Its GDS, netlist and views are new, and each revision carries 100 groups of spare cells (1,200 cells: scan flops on ungated clock leaves, NAND2, NOR2, AOI22, OAI22, XOR2, inverters and a buffer, inputs tied, outputs free) with every register within 30 um of a group, for later changes in metal alone (integration note, section Release 2.0). Such a change can neither resize nor swap a cell, so 2.0 targets a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0).
+Release 2.0 changes nothing at the block's boundary. Its function is release 1.1's with four repairs of the run control and the status bits (interface note, section Changes from release 1.0), its ID (0x53525302) is 1.1's, and every port, pin shape and coordinate, both outlines, the clocks, port budgets, power pins and keep-outs are those of releases 1.0 and 1.1, so it drops into a 1.1 floorplan. Its GDS, netlist and views are new, and each revision carries 100 groups of spare cells (1,200 cells: scan flops on ungated clock leaves, NAND2, NOR2, AOI22, OAI22, XOR2, inverters and a buffer, inputs tied, outputs free) with every register within 30 um of a group, for later changes in metal alone (integration note, section Release 2.0). Such a change can neither resize nor swap a cell, so 2.0 targets a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0).
 
-## Release 2.0: R20
+## Release 2.0: R21
 
-R20 (`runs/r20_release_run.rst`) is 2.0's release run: one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of commit 16df7bb from a clean clone with an empty build folder, beside the locked files, so that `lock` was judged in the run (3 h 23 min). Its base passed sign-off. Its refit stopped in the ECO stage on one routing violation that the stage's rule made fatal. The refit was carried on from R20's own route database in our working copy with the fix of commit a15dcd6 (R20N), and it misses the margins. So release 2.0 is not signed off, and the clean two-revision run that it needs is still to do.
+R21 (`runs/r21_release_run.rst`) is 2.0's release run with the four port repairs (interface note, section Changes from release 1.0), the reset-output check and the hold margins of the specification's rule: one `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone beside the locked files, first started from commit c1ac515 with an empty build folder and restarted from commit e754add after its route stage's hold repair at 21 ps proved too slow (the record gives both starts). **R21 did not reach sign-off in this session: when the work was landed, the base's ECO stage was in its full reroute and the refit's was waiting for the lock. So no layout with the port repairs is signed off yet, and the table below gives what R21 measured up to there.** The last signed-off 2.0 base, R20's, has the sources before the repairs.
 
-| Target | Base, R20 (release run, commit 16df7bb) | Refit, R20N (R20's route database, ECO onwards at commit a15dcd6) |
+| Target | Base, R21 | Refit, R21N |
 | --- | --- | --- |
-| core_clk 900 MHz at SS with 5% OCV, sign-off parasitics; margin at least +10 ps | +21.8 ps (func), +140.1 ps (shift): pass | -4.9 ps (func), +97.4 ps (shift): fails (2 of 33,223 endpoints, the select net from `u_sequencer.parity`; open) |
-| Hold at FF, every mode; margin at least +5 ps | +9.0 ps: pass | +4.1 ps: misses the margin by 0.9 ps (open) |
-| core_clk and cfg_clk balanced (at most 10 ps apart) | -6.7 / +1.7 / +6.0 ps at SS / TT / FF | -6.5 / +2.5 / +8.1 ps |
-| Slew, capacitance, port buffers; clocks | pass; skew 51.6 ps | pass (R19N's 15 to 17 slew misses are gone); skew 42.8 ps |
-| Quiet step at most 340 cycles; pass at most 330 | 324; 321 | same RTL |
-| Bench, coverage, mutants, equivalence, RTL match, gate-level simulation | pass | pass |
-| [frozen] ports, pins, pin order and outline of the 1.0 floorplan | pass | pass |
-| Routing, DRC, LVS | pass: 0 router violations, 0 DRC violations | pass: 0 router violations, 0 DRC violations |
-| IR drop at most 3% per rail; power | 1.09% (7.61 mV); 91.97 mW | 1.37% (9.60 mV); 92.77 mW |
-| Die area (at most 44,440 um2; refit also 40,910 um2) | 44,433 um2 | 40,904 um2 |
-| Utilization within 2.5 points of 50% (refit 55.5%), spares counted | 50.9% | 57.1% |
-| SLVT at most 28% of cells | 4.3% of 132,399 | 4.6% of 133,800 |
-| Spare cells: 100 complete groups, ties, free outputs, every register within 30 um | pass; largest distance 19.4 um | pass; largest distance 19.1 um |
-| Own checks: scan shift, four-state, SRAM hold, full sweeps | pass (SRAM hold at least 12.2 ps) | pass, the base's eight chains (SRAM hold at least 4.1 ps) |
-| Views read back, Liberty model against the block's timing | pass; within 0.47 ps of 2,474 port figures | pass; within 0.57 ps |
-| Metal-only trial: one spare buffer into one net, only changed nets routed | R20T: `SIGNOFF PASS kokopu_srs_v2_trial`; 3 nets routed again, 0 cells added or moved; setup, hold and clock pair unchanged | not run on R20N, which misses its margins (open) |
-| Sign-off verdict | `SIGNOFF PASS kokopu_srs_v2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` | `SIGNOFF FAIL kokopu_srs_north_v2 (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record` (electrical only on a pending row with nothing left under it, since removed) |
+| core_clk 900 MHz at SS with 5% OCV; margin at least +10 ps | not reached (ECO stage's extraction before its repair: -2.3 ps) | not reached (-15.9 ps before the ECO repair) |
+| Hold at FF, every mode; margin at least +5 ps | not reached; the ECO stage repaired 11,080 endpoints to 21 ps with 10,321 buffers | not reached; 8,305 endpoints, 8,113 buffers |
+| Routing | route stage: 0 violations (peak 31.1 GB); ECO full reroute not finished | route stage: 0 violations (peak 32.2 GB) |
+| Utilization within 2.5 points of 50% (refit 55.5%) | not measured; the ECO's hold buffers add 4.2% of cell area, which would put it near 53% | not measured; +3.3%, near 59% |
+| Quiet step at most 340 cycles; pass at most 330 | 324; 321 (bench on the repaired sources) | same RTL |
+| Bench, coverage, mutants | pass on the repaired sources: 12 runs, 99.26% of lines, 98.27% of branches, mutants 29 of 30 and 16 of 20 control; the two new runs fail without the repairs (`make ports-bench-bad`, in R21) | same RTL |
+| Reset port to handshake outputs within one period less the output delay, SS, TT, FF | not run on a final layout (placed database with estimates: worst 424.8 ps against 500 ps at SS) | not run |
+| Equivalence, gate-level simulation, DRC, LVS, IR drop, power, clock pair, spare cells, views | not reached | not reached |
+| Sign-off verdict | none | none |
 
-Every figure comes from the run named in its column: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. The comparison of the two 2.0 databases (R20's base and R20N) passed: the refit's frozen-only run against the base (ports, logic and pin order, spare cells included), the pin comparison of all 824 ports (release 1.0's table, `doc/pin_comparison.rst`, unchanged), and each broken copy failed as it must, a refit with one spare flop renamed among them. Each own check's broken copies (the targets of `make v2-checks-bad`) failed on R20's base and on R20N, the four-state copy once its target was fixed (below).
+Every figure comes from the run named in its column: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make.
 
-What R20 showed, and what is open in 2.0:
+What R21 showed, and what is open in 2.0:
 
-- The ECO stage's rule that any routing violation is fatal stopped the refit: its full reroute left one M3 spacing marker at the scan enable leaf `net1206`, where its route stage had left the same one (design review, case 36). The 2.0 ECO stage now lists the nets that such markers name, writes its database and routes only those nets again in the rounds of the metal-only trial; in R20N round 1 cleared the marker.
-- The refit's margins: setup -4.9 ps at SS against +10 ps and hold +4.1 ps at FF against +5 ps (R20N), in `signoff/pending` after two attempts for setup and one for hold; both worst paths are the refit's own (the select net from `u_sequencer.parity` to the vector net's read multiplexers, and an SRAM write data input of the device evaluator's table). After its repairs and its full reroute the ECO stage read -48.6 ps of setup and -6.8 ps of hold on its own extraction, and the balance stage's swaps brought them to -4.9 and +4.2 ps. The next attempt is a timing repair after the full reroute with only the changed nets routed again, by the same rounds.
-- The metal-only trial of the refit, on a refit that meets its margins.
-- The release run: one `make signoff` from a clean clone that ends `SIGNOFF PASS` for both revisions.
-- The four-state check's broken copy had passed on the patched sources of 1.1 and 2.0, since its target replaced only release 1.0's path of the reset synchronizer. It now replaces the file in use, and fails as it must on 1.0's and 2.0's sources; with it, every broken copy failed on R20's base and on R20N.
+- The hold margin. The specification's rule (target plus the full reroute's shift, 21 ps) was applied at the ECO stage and costs about ten thousand hold buffers on scan hops in each revision, which would likely break both utilization bands (record R21, section Hold margin). At the route stage 21 ps could not run inside a session, so that stage keeps 12 ps. A smaller figure cannot be derived from the measured shifts (5 to 19 ps), so the next run repairs the endpoints that the full reroute leaves below the target on the routed wires, with only their nets routed again.
+- The release run of 2.0 with the port repairs that ends `SIGNOFF PASS` for both revisions, and with it the refit's margins (R20N missed them: setup -4.9 ps, hold +4.1 ps) and the refit's metal-only trial.
+- The reset-output check and its second broken copy on a final layout.
 
-R19 (`runs/r19_respin.rst`), the development build before R20, and R19T (`runs/r19t_metal_trial.rst`), the first metal-only trial, are kept as records. Release 1.1's figures (R18) and release 1.0's (R14) are in `doc/release_notes.rst` and their run records. LANES is 4: at the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units, and two lanes would halve the solve rate and miss the specification's 340-cycle step bound, so the cell count stays open against the plan (120,271 cells at 2.0's synthesis). Nothing was padded or left out to move the count.
+R20 (`runs/r20_release_run.rst`), the release run of 2.0 before the port repairs, with its refit continuation R20N, and R19 (`runs/r19_respin.rst`), the development build before it, are kept as records, as are the metal-only trials R19T and R20T (`runs/r19t_metal_trial.rst`, R20T in R20's record). Release 1.1's figures (R18) and release 1.0's (R14) are in `doc/release_notes.rst` and their run records. `make signoff-1.0` and `make signoff-1.1`, and release 1.1's ECO scripts behind them, stay in the tree outside `make signoff` and CI; they ran as released at commits e4fdfe4 (R14) and 44d4981 (R18), and since then only the comment of func.sdc's section RESETS changed among their inputs, which changes their stage keys but no command (they have not been run again). Releases 1.0 and 1.1 carry the four port faults that 2.0 repairs. LANES is 4: at the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units, and two lanes would halve the solve rate and miss the specification's 340-cycle step bound, so the cell count stays open against the plan (120,439 cells at R21's synthesis). Nothing was padded or left out to move the count.
 
 ### Outlines
 
@@ -87,6 +77,7 @@ The project's own checks stand beside `signoff` for what it does not measure. Ea
 | `flow/check_spares.tcl` | count of spare cells by type against the spare list, every input tied by its group's tie cell, every output free, gates and ties dont_touch, flops on ungated core_clk or cfg_clk leaves and off the chains, every register within 30 um of a complete group | pass on R20 and R20N (largest distance 19.4 and 19.1 um); fails on a copy with a group removed and on one with a spare flop's SE open (R20's base) |
 | `flow/views.tcl` read-backs | Liberty model against the block's port timing, LEF, GDS, netlist, SPEF and SDC each read back by a tool | pass; the model is within 0.44 ps of the block's own timing of the same 2,474 port figures without derates, at each of SS, TT and FF |
 | `flow/compare_pins.tcl` | every port of the two revisions: west, east and south pins unmoved, north pins in order and exactly 11.88 um lower, none in the strip | pass on the two final databases (R14, R14N), 824 ports; the table is `doc/pin_comparison.rst`; in R14 it failed on a broken copy with five findings shown (irq a track short, probe_valid moved into the strip, two north pins swapped) |
+| `flow/check_reset_outputs.tcl` | each reset port to the handshake outputs of its domain (step_in_ready, probe_valid, the AXI4-Lite ready and valid outputs, irq, pt_out_ctrl) with preset and clear arcs timed, within one period of the output's clock less its output delay, at SS, TT and FF (release 2.0) | see Release 2.0 |
 
 On the refit's final database (R14N) the same checks all passed: scan shift through the base's eight chains, four-state, utilization 55.4% against its 55.5%, SLVT 4.3% of 129,897 cells, SRAM hold at least 5.7 ps, clock pair +5.0 / +6.3 / +4.9 ps and the full sweeps. The base's final database failed the refit's utilization target (49.8%), as it must.
 
@@ -108,17 +99,18 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of the patched design of releases 1.1 and 2.0 side by side, the model's own checks, and release 2.0's base through global placement with its spare cells, `signoff run --early` on the placed database and the floorplan check. CI took 1,493 s on a clean clone of commit b75bd38 with an empty HOME, beside R19's tree and route stages (1,241 s on ea3008f, the 1.0 flow, with no other run on the machine); most of it is a single-threaded repair inside global placement. |
+| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 2.0's sources (1.1's patch with the port repairs and their tests) side by side, the model's own checks, and release 2.0's base through global placement with its spare cells, `signoff run --early` on the placed database and the floorplan check. CI took 1,025 s at the last landing (commit 5e899c5); most of the flow's time is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
-| `make signoff` | Release 2.0 from a clean checkout: every input of release 1.0's stage keys against its checksum (`runs/release_1.0_inputs.sha256`), the patched sources, both revisions of 2.0 side by side to GDS (the 1.0 flow's stages from the 1.0 synthesis script, placement with spare cells, the 2.0 repair margins, the ECO stage's rounds that route again only the nets of violations left by its full reroute, and the 2.0 balance stage), their whole `signoff run`, views and own checks with the spare-cell check, and the comparison of the two (the refit's frozen-only logic check against the base, the pin comparison against `doc/pin_comparison.rst`, and the broken copies). Each detailed route and each whole sign-off run takes one lock in turn, for memory (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which log the lock's periods in `build/.heavy.lock.log`). |
+| `make signoff` | Release 2.0 from a clean checkout: every input of release 1.0's stage keys against its checksum (`runs/release_1.0_inputs.sha256`), the sources of 2.0 (1.1's patch, then `eco/ports/ports.patch` and `eco/ports/bench.patch`, in `build/v2/`), the broken copy of the port repairs' tests (`make ports-bench-bad`), both revisions of 2.0 side by side to GDS (the 1.0 flow's stages from the 1.0 synthesis script, placement with spare cells, the 2.0 repair margins, the ECO stage's rounds that route again only the nets of violations left by its full reroute, and the 2.0 balance stage), their whole `signoff run`, views and own checks with the spare-cell and reset-output checks, and the comparison of the two (the refit's frozen-only logic check against the base, the pin comparison against `doc/pin_comparison.rst`, and the broken copies). Each detailed route and each whole sign-off run takes one lock in turn, for memory (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which log the lock's periods in `build/.heavy.lock.log`). |
 | `make metal-trial-base`, `make metal-trial-north` | The metal-only trial on a copy of each revision's 2.0 final database: one spare buffer put into one net, only the changed nets routed, a whole sign-off run (`signoff/kokopu_srs_v2_trial.toml`, `signoff/kokopu_srs_north_v2_trial.toml`), and the clock pair on its own extraction. Not part of `make signoff`. |
 | `make signoff-1.1` | Release 1.1 as released: both revisions' 1.0 stages to GDS, a stop if a 1.0 final database differs from release 1.0's SHA-256 (`runs/release_1.0.sha256`), both ECOs with their whole sign-off runs and own checks, the comparison of the two ECO databases, and the ECO databases against release 1.1's SHA-256 (`runs/release_1.1.sha256`). R18 took 18,862 s (5 h 14 min) on a clean clone of 44d4981 as `make signoff`. |
 | `make signoff-1.0` | Release 1.0's two-revision run, as R14 ran it (17,119 s). `make signoff-design DESIGN=...` does one revision. |
-| `make overrun-source`, `make ci-overrun-bench` | The patched copy of the sources in `build/overrun/` (from `eco/overrun/overrun.patch`), which releases 1.1 and 2.0 build, and its bench, coverage and mutants. |
+| `make v2-source`, `make ci-v2-bench`, `make ports-bench-bad` | Release 2.0's copy of the sources in `build/v2/`, its bench, coverage and mutants, and the port repairs' tests on a copy without the RTL repairs (`build/v2_unrepaired/`), where exactly the runs restart and host_timing must fail. |
+| `make overrun-source`, `make ci-overrun-bench` | Release 1.1's patched copy of the sources in `build/overrun/` (from `eco/overrun/overrun.patch`), which release 1.1's ECO builds, and its bench, coverage and mutants. Outside CI and `make signoff`. |
 | `make release-1.0-inputs`, `make release-sum-bad` | The 1.0 stage inputs against their checksums, and the 1.1 target's comparison failing on a 1.0 database with one changed byte. |
 | `make pin-comparison` | Compares the ports of the two revisions' final databases and writes `doc/pin_comparison.rst`. |
 | `make backend-checks`, `make backend-checks-bad` | The project's own checks on the final database, and each on a broken input. |
-| `make v2-checks-bad` | `make backend-checks-bad` and `make check-spares-bad` on both 2.0 final databases, after `make signoff` (not part of it). |
+| `make v2-checks-bad` | `make backend-checks-bad`, `make check-spares-bad` and `make reset-outputs-bad` on both 2.0 final databases, after `make signoff` (not part of it). |
 | `make check-spares`, `make check-spares-bad`, `make spare-map` | The spare-cell check on a 2.0 final database, its two broken copies (a group removed, a spare flop's SE left open), and the layout picture with the spare cells marked. |
 | `make cases` | Regenerates the bench's case files from the reference model. |
 
