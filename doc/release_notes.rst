@@ -28,6 +28,7 @@ R21 (``runs/r21_release_run.rst``) is ``make signoff THREADS=8 SIGNOFF_JOBS=14 S
 - Synthesis: 120,439 cells (21,405 um2). Placement, tree and route passed in both revisions, and each route stage's detailed routing ended with 0 violations (peaks 31.1 and 32.2 GB).
 - The ECO stage read -2.3 ps (base) and -15.9 ps (refit) of setup on its extraction before its repair, against -22.4 and -69.1 ps in R20 and R20N.
 - Its hold repair at 21 ps inserted 10,321 (base) and 8,113 (refit) buffers, +4.2% and +3.3% of cell area, mostly on scan hops.
+- Base after the balance stage: setup +28.5 ps (func) and +69.7 ps (shift), hold +17.2 ps, on the stage's own extraction; its utilization check fails at 53.8% against 50% within 2.5 points. Its whole sign-off run was ended by the stop; every group that had ended passed. The refit was ended waiting for its ECO route.
 
 Open items
 ~~~~~~~~~~

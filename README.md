@@ -20,19 +20,21 @@ Release 2.0 changes nothing at the block's boundary. Its function is release 1.1
 
 ## Release 2.0: R21
 
-R21 (`runs/r21_release_run.rst`) is 2.0's release run with the four port repairs (interface note, section Changes from release 1.0), the reset-output check and the hold margins of the specification's rule: one `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone beside the locked files, first started from commit c1ac515 with an empty build folder and restarted from commit e754add after its route stage's hold repair at 21 ps proved too slow (the record gives both starts). **R21 did not reach sign-off in this session: when the work was landed, the base's ECO stage was in its full reroute and the refit's was waiting for the lock. So no layout with the port repairs is signed off yet, and the table below gives what R21 measured up to there.** The last signed-off 2.0 base, R20's, has the sources before the repairs.
+R21 (`runs/r21_release_run.rst`) is 2.0's release run with the four port repairs (interface note, section Changes from release 1.0), the reset-output check and the hold margins of the specification's rule: one `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone beside the locked files, first started from commit c1ac515 with an empty build folder and restarted from commit e754add after its route stage's hold repair at 21 ps proved too slow (the record gives both starts). **R21 did not reach a verdict in this session: when the work was landed, the base's whole sign-off run was under way (every group that had ended passed) and the refit's ECO stage was waiting for the lock. So no layout with the port repairs is signed off yet, and the table below gives what R21 measured up to there.** The last signed-off 2.0 base, R20's, has the sources before the repairs.
 
 | Target | Base, R21 | Refit, R21N |
 | --- | --- | --- |
-| core_clk 900 MHz at SS with 5% OCV; margin at least +10 ps | not reached (ECO stage's extraction before its repair: -2.3 ps) | not reached (-15.9 ps before the ECO repair) |
-| Hold at FF, every mode; margin at least +5 ps | not reached; the ECO stage repaired 11,080 endpoints to 21 ps with 10,321 buffers | not reached; 8,305 endpoints, 8,113 buffers |
-| Routing | route stage: 0 violations (peak 31.1 GB); ECO full reroute not finished | route stage: 0 violations (peak 32.2 GB) |
-| Utilization within 2.5 points of 50% (refit 55.5%) | not measured; the ECO's hold buffers add 4.2% of cell area, which would put it near 53% | not measured; +3.3%, near 59% |
+| core_clk 900 MHz at SS with 5% OCV; margin at least +10 ps | +28.5 ps (func), +69.7 ps (shift) on the balance stage's own extraction; sign-off's slack group passed (45 items) | not reached (-15.9 ps before the ECO repair) |
+| Hold at FF, every mode; margin at least +5 ps | +17.2 ps on the balance stage's extraction; the ECO stage repaired 11,080 endpoints to 21 ps with 10,321 buffers | not reached; 8,305 endpoints, 8,113 buffers |
+| core_clk and cfg_clk balanced (at most 10 ps apart) | -5.7 / +6.2 ps at SS / FF (balance stage) | not reached |
+| Routing, DRC, LVS | route and ECO stages 0 violations; sign-off's drc and lvs groups passed | route stage: 0 violations |
+| Utilization within 2.5 points of 50% (refit 55.5%) | **fails: 53.8%** (142,700 cells, 18,765.7 um2), from the ECO's hold buffers (+4.2% of cell area) | not measured; +3.3%, near 59% |
+| SLVT at most 28% of cells | 3.9% | not reached |
 | Quiet step at most 340 cycles; pass at most 330 | 324; 321 (bench on the repaired sources) | same RTL |
-| Bench, coverage, mutants | pass on the repaired sources: 12 runs, 99.26% of lines, 98.27% of branches, mutants 29 of 30 and 16 of 20 control; the two new runs fail without the repairs (`make ports-bench-bad`, in R21) | same RTL |
-| Reset port to handshake outputs within one period less the output delay, SS, TT, FF | not run on a final layout (placed database with estimates: worst 424.8 ps against 500 ps at SS) | not run |
-| Equivalence, gate-level simulation, DRC, LVS, IR drop, power, clock pair, spare cells, views | not reached | not reached |
-| Sign-off verdict | none | none |
+| Bench, coverage, mutants, equivalence, gate-level simulation | sign-off's groups passed (bench 17 items, gatesim 24); the two new runs fail without the repairs (`make ports-bench-bad`, in R21) | same RTL |
+| Reset port to handshake outputs within one period less the output delay | pass at SS and FF (worst 399.7 ps against 500 ps), run by hand on the final database | not run |
+| IR drop, clock skew, spare cells, views, comparison of the two | not finished | not reached |
+| Sign-off verdict | none (the run was ended by the session's stop) | none |
 
 Every figure comes from the run named in its column: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make.
 
