@@ -56,7 +56,7 @@ Restarted at 06:00:25 UTC from commit e754add in the same clone, with the synthe
      - 45 s
      - not reached
    * - Sign-off run and own checks
-     - whole sign-off run (-j 14, from 09:02) unfinished at the stop; the 19 groups that had ended passed: lock, size, design, bench (17 items), structure, coverage, grid, placement, equiv, frozen, mutants, gatesim, lvs, drc, parasitics, electrical, slack (45 items), corners, power. Own checks: utilization FAIL 53.8% (18,765.7 um2 of cells, band 47.5 to 52.5%); SLVT 3.9% of 142,700 cells, pass; reset outputs, run by hand on the final database and its SPEF, pass at SS (worst fab_rst_n to pt_out_ctrl[5] 399.7 ps against 500 ps) and FF (226.8 ps), and the copy with step_in_ready's output delay at 1,100 ps failed (355.0 ps against 11.0 ps); the other own checks had not run
+     - whole sign-off run (-j 14, from 09:02) unfinished at the stop; the 19 groups that had ended by 09:34 passed (constrained, sdc, crossings and macros passed by 09:42 too): lock, size, design, bench (17 items), structure, coverage, grid, placement, equiv, frozen, mutants, gatesim, lvs, drc, parasitics, electrical, slack (45 items), corners, power. Own checks: utilization FAIL 53.8% (18,765.7 um2 of cells, band 47.5 to 52.5%); SLVT 3.9% of 142,700 cells, pass; reset outputs, run by hand on the final database and its SPEF, pass at SS (worst fab_rst_n to pt_out_ctrl[5] 399.7 ps against 500 ps) and FF (226.8 ps), and the copy with step_in_ready's output delay at 1,100 ps failed (355.0 ps against 11.0 ps); the other own checks had not run
      - not reached
 
 The lock's periods (``build/.heavy.lock.log`` of the clone)::
