@@ -18,7 +18,7 @@ ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP) $(MA
 # violations that its full reroute leaves; empty here, so that 1.0's key stays as released.
 ECO_ROUNDS    ?=
 ECO_INPUTS   ?= $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP) $(MARGINS) \
-  $(if $(ECO_ROUNDS),$(ECO_ROUNDS) flow/eco_drvs.tcl flow/eco_repair.tcl flow/eco_rounds_loop.sh flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl)
+  $(if $(ECO_ROUNDS),$(ECO_ROUNDS) flow/eco_drvs.tcl flow/eco_rounds_loop.sh flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl)
 BALANCE_INPUTS = $(B)/5_eco.odb $(BALANCE_SCRIPT) constraints/func.sdc $(SETUP) $(BALANCE_EXTRA)
 FINAL_INPUTS  = $(B)/5_balance.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
 VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)

@@ -6,8 +6,7 @@
 # routed again, in the rounds of the metal-only trial (flow/eco_rounds_loop.sh):
 # a scratch session holds every other net as special wiring, the routes are spliced into the
 # stage's database, and the router's checker on the spliced database names the nets of the
-# next round. The splice writes 5_eco.odb again once no marker is left at a routed net. A timing
-# repair on the routed wires follows (flow/eco_repair.tcl), whose changed nets take the same rounds.
+# next round. The splice writes 5_eco.odb again once no marker is left at a routed net.
 set -euo pipefail
 build=${BUILD_DIR:?the build folder}
 margins=${MARGINS:?the 2.0 margins wrapper}
@@ -20,39 +19,17 @@ routed() {
 routed flow/eco_drvs.tcl
 nets=$build/eco_drt_nets.txt
 [ -f "$nets" ] || { echo "eco_rounds: FAIL the ECO stage listed no nets ($nets missing)"; exit 1; }
-source flow/eco_rounds_loop.sh
+[ -s "$nets" ] || { echo "eco_rounds: no violation left by the full reroute"; exit 0; }
 
-# VIOLATION ROUNDS
-if [ -s "$nets" ]; then
-  echo "eco_rounds: $(wc -l < "$nets") nets named by the full reroute's violations: $(tr '\n' ' ' < "$nets")"
-  mv "$build/5_eco.odb" "$build/5_eco_violations.odb"
-  cp "$build/5_eco_violations.odb" "$build/5_eco_current.odb"
-  printf 'read_db %s\nwrite_def %s\n' "$build/5_eco_current.odb" "$build/5_eco_current.def" > "$build/eco_rounds_def.tcl"
-  $openroad "$build/eco_rounds_def.tcl" > "$build/logs/5_eco_rounds_def.log" 2>&1
-  rm -f "$build/eco_released_nets.txt" "$build/eco_keepouts.txt"
-  : > "$build/eco_new_cells.txt"
-  cp "$nets" "$build/eco_changed_nets.txt"
-  cp "$nets" "$build/eco_round_nets.txt"
-  route_rounds "$build" "$build/logs/5_eco_" eco_rounds || exit 1
-else
-  echo "eco_rounds: no violation left by the full reroute"
-fi
-
-# REPAIR ROUNDS
-# The full reroute moves paths that the stage's repair had fixed (R20N: -48.6 ps of setup and
-# -6.8 ps of hold after it). They are repaired once more on the routed wires, and only the nets
-# that this repair changed are routed again.
-cp "$build/5_eco.odb" "$build/5_eco_rerouted.odb"
-REPAIR_PHASE=extract SOURCE_DB="$build/5_eco_rerouted.odb" $openroad flow/eco_repair.tcl > "$build/logs/5_eco_repair_extract.log" 2>&1 \
-  || { tail -5 "$build/logs/5_eco_repair_extract.log"; exit 1; }
-SOURCE_DB="$build/5_eco_rerouted.odb" $openroad flow/eco_repair.tcl > "$build/logs/5_eco_repair.log" 2>&1 \
-  || { tail -5 "$build/logs/5_eco_repair.log"; exit 1; }
-grep -E '^eco_repair:|^worst slack|^tns' "$build/logs/5_eco_repair.log"
-if [ ! -s "$build/eco_changed_nets.txt" ]; then
-  echo "eco_rounds: the repair changed no wire"
-  cp "$build/5_eco_current.odb" "$build/5_eco.odb"
-  exit 0
-fi
+# ROUNDS
+echo "eco_rounds: $(wc -l < "$nets") nets named by the full reroute's violations: $(tr '\n' ' ' < "$nets")"
+mv "$build/5_eco.odb" "$build/5_eco_violations.odb"
+cp "$build/5_eco_violations.odb" "$build/5_eco_current.odb"
+printf 'read_db %s\nwrite_def %s\n' "$build/5_eco_current.odb" "$build/5_eco_current.def" > "$build/eco_rounds_def.tcl"
+$openroad "$build/eco_rounds_def.tcl" > "$build/logs/5_eco_rounds_def.log" 2>&1
 rm -f "$build/eco_released_nets.txt" "$build/eco_keepouts.txt"
-cp "$build/eco_changed_nets.txt" "$build/eco_round_nets.txt"
-route_rounds "$build" "$build/logs/5_eco_repair_" eco_repair
+: > "$build/eco_new_cells.txt"
+cp "$nets" "$build/eco_changed_nets.txt"
+cp "$nets" "$build/eco_round_nets.txt"
+source flow/eco_rounds_loop.sh
+route_rounds "$build" "$build/logs/5_eco_" eco_rounds
