@@ -5,11 +5,16 @@
 #
 # Release 2.0 needs +10 ps of setup at SS and +5 ps of hold at FF after the balance stage.
 # The ECO stage routes every signal net again after its repair, and that reroute moved the
-# worst setup path by up to 12 ps and hold by up to 16 ps in release 1.0 (R13N, R14 records),
-# so each repair ahead of it aims at the target plus that shift. The route stage's hold repair
-# is the exception and keeps 12 ps. It runs on global routes and routes each new buffer's nets
-# again, which at 21 ps (10,251 endpoints) had not ended after 70 minutes in R21, and the ECO
-# stage repairs hold to 21 ps on the extracted wires ahead of the reroute all the same.
+# worst setup path by up to 12 ps and hold by up to 16 ps in release 1.0 (R13N, R14 records)
+# and hold by up to 18.8 ps in release 2.0 (R20N). The last repair is therefore not the ECO
+# stage's but the repair stage's, after that reroute (flow/eco_repair.tcl): it repairs on the
+# rerouted wires, and only the nets that it changes are routed again, so no full reroute comes
+# after it. Ahead of the reroute, the ECO stage aims setup at the target plus the setup shift
+# (22 ps). It aims hold at 12 ps, not at the target plus the hold shift (21 ps): each
+# picosecond of hold margin costs about a thousand buffers on the scan hops, and at 21 ps the
+# base's 10,321 buffers put its utilization at 53.8% (R21), over its limit. The repair stage
+# takes the endpoints that the reroute moves further. The route stage's hold repair keeps
+# 12 ps too, since it runs on global routes and routes each new buffer's nets again.
 set margin_stage $::env(MARGIN_STAGE)
 #
 # The slew and capacitance margins of the route and ECO stages' repair_design rise from 25 and
@@ -19,7 +24,7 @@ set margin_stage $::env(MARGIN_STAGE)
 set stage_margins {
   clock.tcl {setup 15 hold 15}
   route.tcl {setup 22 hold 12 slew 35 cap 25}
-  eco.tcl   {setup 22 hold 21 slew 35 cap 25}
+  eco.tcl   {setup 22 hold 12 slew 35 cap 25}
 }
 set stage_name [file tail $margin_stage]
 if {![dict exists $stage_margins $stage_name]} {
