@@ -1,7 +1,7 @@
 # BACK END
 # Included by the Makefile after its own stages, whose key scheme it follows. THREADS is
 # pinned there and reaches every stage through the environment.
-.PHONY: cts route final views eco balance clock-reports final-clock-reports congestion-map \
+.PHONY: cts route final views eco repair balance clock-reports final-clock-reports congestion-map \
         check-slvt check-utilization scan-shift four-state four-state-final sram-hold clock-pair backend-checks \
         check-slvt-bad check-utilization-bad scan-shift-bad four-state-bad sram-hold-bad clock-pair-bad \
         backend-checks-bad reset-outputs reset-outputs-bad
@@ -19,7 +19,14 @@ ROUTE_INPUTS  = $(B)/4_cts.odb flow/route.tcl constraints/func.sdc $(SETUP) $(MA
 ECO_ROUNDS    ?=
 ECO_INPUTS   ?= $(B)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP) $(MARGINS) \
   $(if $(ECO_ROUNDS),$(ECO_ROUNDS) flow/eco_drvs.tcl flow/eco_rounds_loop.sh flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl)
-BALANCE_INPUTS = $(B)/5_eco.odb $(BALANCE_SCRIPT) constraints/func.sdc $(SETUP) $(BALANCE_EXTRA)
+# Release 2.0's repair stage (REPAIR_STAGE, flow/eco_repair.sh) repairs timing after the ECO
+# stage's full reroute and routes again only the nets that it changed; the balance stage then
+# reads its database. Empty here, so that 1.0's balance key stays as released.
+REPAIR_STAGE  ?=
+REPAIR_INPUTS = $(B)/5_eco.odb $(REPAIR_STAGE) flow/eco_repair.tcl flow/eco_rounds_loop.sh flow/eco_route.tcl \
+  flow/eco_splice.tcl flow/eco_wires.tcl constraints/func.sdc $(SETUP)
+BALANCE_SOURCE = $(if $(REPAIR_STAGE),$(B)/5_repair.odb,$(B)/5_eco.odb)
+BALANCE_INPUTS = $(BALANCE_SOURCE) $(BALANCE_SCRIPT) constraints/func.sdc $(SETUP) $(BALANCE_EXTRA)
 FINAL_INPUTS  = $(B)/5_balance.odb flow/finish.tcl flow/stream.py constraints/func.sdc $(SETUP)
 VIEWS_INPUTS  = $(B)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 CLOCK_REPORT_INPUTS = $(B)/4_cts.odb flow/report_clocks.tcl constraints/func.sdc $(SETUP)
@@ -27,6 +34,7 @@ CLOCK_REPORT_INPUTS = $(B)/4_cts.odb flow/report_clocks.tcl constraints/func.sdc
 $(eval $(call key_rule,4_cts,$(CLOCK_INPUTS)))
 $(eval $(call key_rule,5_route,$(ROUTE_INPUTS)))
 $(eval $(call key_rule,5_eco,$(ECO_INPUTS)))
+$(eval $(call key_rule,5_repair,$(REPAIR_INPUTS)))
 $(eval $(call key_rule,5_balance,$(BALANCE_INPUTS)))
 $(eval $(call key_rule,6_final,$(FINAL_INPUTS)))
 $(eval $(call key_rule,6_views,$(VIEWS_INPUTS)))
@@ -103,10 +111,16 @@ $(B)/5_eco.odb: $(B)/5_eco.key
 	$(call TIME,5_eco) $(ECO_STAGE) > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
 	@grep -E '^eco:|^worst slack|^tns' $(LOGS)/5_eco.log
 
+repair: $(B)/5_repair.odb
+$(B)/5_repair.odb: $(B)/5_repair.key
+	$(call TIME,5_repair) env START_BUILD=$(B) BUILD_DIR=$(B)/repair HEAVY_LOCK=$(HEAVY_LOCK) HEAVY_NAME="$(DESIGN) repair" \
+	  OPENROAD="$(OPENROAD)" bash $(REPAIR_STAGE) > $(LOGS)/5_repair.log 2>&1 || (tail -20 $(LOGS)/5_repair.log; exit 1)
+	@grep -E '^eco_repair:|^worst slack|^tns' $(LOGS)/5_repair.log
+
 # Swaps on the routed database that balance core_clk against cfg_clk, with no new wires
 balance: $(B)/5_balance.odb
 $(B)/5_balance.odb: $(B)/5_balance.key
-	$(call TIME,5_balance) $(OPENROAD) $(BALANCE_SCRIPT) > $(LOGS)/5_balance.log 2>&1 || (tail -20 $(LOGS)/5_balance.log; exit 1)
+	$(call TIME,5_balance) env SOURCE_DB=$(BALANCE_SOURCE) $(OPENROAD) $(BALANCE_SCRIPT) > $(LOGS)/5_balance.log 2>&1 || (tail -20 $(LOGS)/5_balance.log; exit 1)
 	@grep -E '^balance:|^worst slack|^tns' $(LOGS)/5_balance.log
 
 # PROJECT CHECKS

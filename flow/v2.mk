@@ -2,7 +2,7 @@
 # Both revisions built anew from release 1.1's patched sources with the port repairs, with spare
 # cells and the margin for metal-only changes, each in a build folder of its own with 1.0's stage
 # rules. Only these targets set the variables that choose 2.0's scripts (PLACE_SCRIPT, MARGINS,
-# ECO_ROUNDS, BALANCE_SCRIPT), so that 1.0's stage keys stay as released.
+# ECO_ROUNDS, REPAIR_STAGE, BALANCE_SCRIPT), so that 1.0's stage keys stay as released.
 V2_BASE  ?= build/kokopu_srs_v2
 V2_NORTH ?= build/kokopu_srs_north_v2
 
@@ -43,7 +43,7 @@ ci-v2-bench: v2-source
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(LOGS)/ci_v2_bench.log; exit $$status
 
 V2_SETTINGS = RTL_FILES="$(V2_FILES)" DESIGN_FILE=$(V2_SOURCE)/design.json CASE_DIR=$(V2_SOURCE)/src/tests/cases \
-  PLACE_SCRIPT=flow/place_v2.tcl MARGINS=flow/margins_v2.tcl ECO_ROUNDS=flow/eco_rounds.sh \
+  PLACE_SCRIPT=flow/place_v2.tcl MARGINS=flow/margins_v2.tcl ECO_ROUNDS=flow/eco_rounds.sh REPAIR_STAGE=flow/eco_repair.sh \
   BALANCE_SCRIPT=flow/balance_v2.tcl BALANCE_EXTRA=constraints/shift.sdc \
   BASE_BUILD=$(V2_BASE) NORTH_BUILD=$(V2_NORTH) \
   SIGNOFF_STAGES="final views spare-list-view final-clock-reports congestion-map spare-map" \

@@ -1,0 +1,40 @@
+#!/bin/bash
+# REPAIR STAGE OF RELEASE 2.0
+# The last timing repair, after the ECO stage's full reroute, in a build folder of its own
+# (BUILD_DIR) beside the revision's (START_BUILD). One session extracts the ECO stage's routed
+# wires; a second reads that extraction on a clean copy of the database, repairs slew,
+# capacitance, setup and hold (flow/eco_repair.tcl), legalizes the new and resized cells and
+# lists the nets that it changed. Only those nets are routed again, in the rounds of the ECO
+# stage and the metal-only trial (flow/eco_rounds_loop.sh), and the result is the revision's
+# 5_repair.odb, which the balance stage reads.
+set -euo pipefail
+start=${START_BUILD:?the revision build folder}
+build=${BUILD_DIR:?the repair build folder}
+openroad=${OPENROAD:-openroad -no_init -exit}
+routed() {
+  env STAGE_SCRIPT="$1" HEAVY_LOCK="${HEAVY_LOCK:?the heavy lock}" HEAVY_NAME="${HEAVY_NAME:-repair}" \
+    $openroad flow/heavy_lock.tcl
+}
+
+rm -rf "$build/logs" "$build"/eco_*.txt "$build"/5_eco*.odb "$build"/5_eco*.def
+mkdir -p "$build/logs"
+REPAIR_PHASE=extract SOURCE_DB="$start/5_eco.odb" $openroad flow/eco_repair.tcl > "$build/logs/extract.log" 2>&1 \
+  || { tail -5 "$build/logs/extract.log"; echo "eco_repair: FAIL the extraction"; exit 1; }
+SOURCE_DB="$start/5_eco.odb" $openroad flow/eco_repair.tcl > "$build/logs/repair.log" 2>&1 \
+  || { tail -5 "$build/logs/repair.log"; echo "eco_repair: FAIL the repair"; exit 1; }
+grep -E '^eco_repair:|^worst slack|^tns' "$build/logs/repair.log"
+for file in eco_changed_nets.txt eco_new_cells.txt 5_eco_current.odb 5_eco_current.def; do
+  [ -f "$build/$file" ] || { echo "eco_repair: FAIL the repair wrote no $file"; exit 1; }
+done
+if [ ! -s "$build/eco_changed_nets.txt" ]; then
+  echo "eco_repair: the repair changed no net; the ECO stage's database goes on unchanged"
+  cp "$start/5_eco.odb" "$start/5_repair.odb"
+  exit 0
+fi
+
+# ROUNDS
+rm -f "$build/eco_released_nets.txt" "$build/eco_keepouts.txt"
+cp "$build/eco_changed_nets.txt" "$build/eco_round_nets.txt"
+source flow/eco_rounds_loop.sh
+route_rounds "$build" "$build/logs/" eco_repair || exit 1
+cp "$build/5_eco.odb" "$start/5_repair.odb"

@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# SESSION
+# The repair stage of release 2.0 (flow/eco_repair.sh), in a build folder of its own. The ECO
+# stage's database, after its full reroute, has its timing repaired on its own extracted wires,
+# and only the nets that the repair changed are routed again, by the rounds of the metal-only
+# trial, so that no second full reroute moves the paths that this repair has fixed.
+set source_db $::env(SOURCE_DB)
+set_thread_count $threads
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [cell_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $source_db
+source $platform_dir/setRC.tcl
+set_dont_use [concat $dont_use *_ASAP7_75t_R]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+source $root_dir/constraints/func.sdc
+foreach clock [all_clocks] { set_propagated_clock $clock }
+set block [ord::get_db_block]
+
+# EXTRACTION
+# As in the ECO stage, the platform's via resistances go on the cut layers first, because the
+# LEF leaves them at zero. The extraction rewrites every wire and drops the router's patches, so
+# it runs in a session of its own (REPAIR_PHASE=extract), and the repair reads its SPEF on a
+# clean copy of the database.
+set spef $build_dir/5_eco_repair.spef
+if {[info exists ::env(REPAIR_PHASE)] && $::env(REPAIR_PHASE) eq "extract"} {
+  set tech [ord::get_db_tech]
+  set rc [open $platform_dir/setRC.tcl]
+  foreach line [split [read $rc] \n] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+      [$tech findLayer $via] setResistance [expr {1000.0 * $kohms}]
+    }
+  }
+  close $rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+foreach corner {SS FF} { read_spef -corner $corner $spef }
+puts "eco_repair: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SNAPSHOT
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+
+# REPAIR
+# Every net that this repair leaves alone keeps its extracted wires. A net that it changes has
+# no parasitics until it is routed, so its wire delay is missing from this session's timing,
+# which then reads hold on it pessimistically and setup optimistically. Hold is therefore
+# repaired to the target (5 ps) plus 1 ps. Setup is repaired to zero only, where the new wires'
+# delay must leave the balance stage's swaps enough to lift: the balance stage lifts the worst
+# setup path by its swaps of threshold voltage, which keep every wire (from +2.8 to +28.5 ps in
+# R21's base), but could not lift R20N's -48.6 ps, which this repair takes.
+set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 6}]
+# Slew and capacitance first, with a margin for the changed nets' wires, on the same grounds.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+set_dont_use $delay_cells
+puts "eco_repair: after, with the new nets' wires not yet extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# LEGALIZATION AND FILL
+# Cells of unchanged footprint are locked, so only new and resized cells move. A swap to a twin
+# of another threshold voltage keeps the footprint.
+proc footprint {master location} {
+  return [list [regsub {_ASAP7_75t_[A-Z]+$} $master ""] {*}$location]
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [footprint [lindex [dict get $cells_before $name] 0] {}] eq [footprint [[$inst getMaster] getName] {}]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set fill_cells {}
+foreach flavour $flavours {
+  set tag [string map {VT ""} $flavour]
+  foreach size {10 6 4 2 1} { lappend fill_cells DECAPx${size}_ASAP7_75t_$tag }
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# CHANGED NETS AND CELLS
+# A net is routed again if its pins changed or a cell on it was added, resized or moved, since
+# that cell's pins now lie elsewhere, but not for a swap that keeps the footprint. The cells
+# that stand where fill was are listed, so that the rounds also route any held wire that
+# crosses them on the cells' own layers.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name 1
+    continue
+  }
+  set before [dict get $cells_before $name]
+  if {[footprint [lindex $before 0] [lrange $before 1 2]] ne [footprint [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set changed_cells $name 1
+  }
+}
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set touched 1 }
+  }
+  if {$touched} {
+    lappend changed $name
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+set file [open $build_dir/eco_new_cells.txt w]
+foreach name [dict keys $changed_cells] { puts $file $name }
+close $file
+set file [open $build_dir/eco_changed_nets.txt w]
+foreach name $changed { puts $file $name }
+close $file
+puts "eco_repair: [dict size $changed_cells] cells added, resized or moved, [llength $changed] nets to route"
+write_db $build_dir/5_eco_current.odb
+write_def $build_dir/5_eco_current.def
