@@ -200,8 +200,8 @@ The faults below were found in the plan before design work, by working concrete 
    * - 42
      - Release 2.0's hold repair margins (12 ps at the route and ECO stages) sat 9 ps below the specification's own rule, the target plus the shift that the ECO stage's full reroute gave (5 + 16 ps).
      - medium
-     - The ECO stage, whose repair is the last ahead of the full reroute, repairs hold to 21 ps on the extracted wires. The route stage's hold repair keeps 12 ps, because it runs on global routes and routes each new buffer's nets again: at 21 ps it had not ended after 70 minutes on 10,251 endpoints in the base (R21's first start). ``flow/margins_v2.tcl``, specification, section Release 2.0.
-     - The release run's ECO logs (``margins: repair_timing -hold -hold_margin 21``) and the sign-off hold figures of each revision.
+     - The last repair moves after the full reroute: a repair stage (``flow/eco_repair.sh``) repairs slew, capacitance, setup to 0 ps and hold to 6 ps on the rerouted wires and routes again only the nets that it changed, so no reroute shift comes after it. The rule's 21 ps ahead of the reroute was tried first (R21): 10,321 buffers in the base and utilization at 53.8%, over its band. The route and ECO stages now repair hold to 12 ps, to keep the repair stage small. Specification, section Release 2.0, Margins.
+     - The repair stage's log (``eco_repair:`` lines, before and after) and the sign-off hold figures of each revision. Open: no run has finished the repair stage yet (R22 was started from commit 0bddb37).
 
 Notes on threshold-voltage swap passes
 --------------------------------------

@@ -4,13 +4,13 @@ Kokopu-SRS release notes
 Release 2.0 (not released)
 --------------------------
 
-Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It also repairs four behaviours at the ports in which releases 1.0 and 1.1 break the interface note (section Changes from release 1.0): a table access taken after a RUN write that came while the solver was stopping, an ITER_CAP lowered during a step, ILL_COND and UPDATE_LIMIT raised before the commit, and a late FRAMING. ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are release 1.1's, and the GDS, netlist and views are new (integration note, section Release 2.0). Its release run with the repairs, R21, did not reach sign-off, so 2.0 is not released; release 1.1 stays the current release.
+Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It also repairs four behaviours at the ports in which releases 1.0 and 1.1 break the interface note (section Changes from release 1.0): a table access taken after a RUN write that came while the solver was stopping, an ITER_CAP lowered during a step, ILL_COND and UPDATE_LIMIT raised before the commit, and a late FRAMING. ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are release 1.1's, and the GDS, netlist and views are new (integration note, section Release 2.0). Neither its release run with the repairs, R21, nor R22, which adds the repair stage, has reached sign-off, so 2.0 is not released; release 1.1 stays the current release.
 
 What 2.0 changes
 ~~~~~~~~~~~~~~~~
 
-- ``make signoff`` builds release 2.0. It first checks every input of release 1.0's stage keys against its checksum at release 1.0, then writes 2.0's copy of the sources (``build/v2``: 1.1's patch, the RTL repairs ``eco/ports/ports.patch`` and the bench's tests of them ``eco/ports/bench.patch``), runs those tests on a copy without the RTL repairs, where exactly the runs restart and host_timing must fail (``make ports-bench-bad``), and builds both revisions with the 1.0 synthesis script and the 1.0 flow's stages, with placement by ``flow/place_v2.tcl`` (spare cells after the scan stitch, ``flow/spares.tcl``), the 1.0 tree, route and ECO scripts under 2.0's repair margins (``flow/margins_v2.tcl``), the ECO stage's rounds for violations left by its full reroute (``flow/eco_rounds.sh``, ``flow/eco_drvs.tcl``), and 2.0's balance stage (``flow/balance_v2.tcl``, which times every swap in func and shift and keeps nets 5% inside the slew and capacitance limits). Only the 2.0 targets set these. 1.0's stage commands are unchanged, and its only changed input is the comment of func.sdc's section RESETS.
-- The ECO stage repairs hold to 21 ps, the target plus the shift of its full reroute; the route stage's hold repair keeps 12 ps (specification, section Release 2.0, Margins).
+- ``make signoff`` builds release 2.0. It first checks every input of release 1.0's stage keys against its checksum at release 1.0, then writes 2.0's copy of the sources (``build/v2``: 1.1's patch, the RTL repairs ``eco/ports/ports.patch`` and the bench's tests of them ``eco/ports/bench.patch``), runs those tests on a copy without the RTL repairs, where exactly the runs restart and host_timing must fail (``make ports-bench-bad``), and builds both revisions with the 1.0 synthesis script and the 1.0 flow's stages, with placement by ``flow/place_v2.tcl`` (spare cells after the scan stitch, ``flow/spares.tcl``), the 1.0 tree, route and ECO scripts under 2.0's repair margins (``flow/margins_v2.tcl``), the ECO stage's rounds for violations left by its full reroute (``flow/eco_rounds.sh``, ``flow/eco_drvs.tcl``), a repair stage after that reroute that routes again only the nets that it changes (``flow/eco_repair.sh``, ``flow/eco_repair.tcl``), and 2.0's balance stage (``flow/balance_v2.tcl``, which times every swap in func and shift and keeps nets 5% inside the slew and capacitance limits). Only the 2.0 targets set these. 1.0's stage commands are unchanged, and its only changed input is the comment of func.sdc's section RESETS.
+- The last timing repair is the repair stage's, after the ECO stage's full reroute: hold to 6 ps and setup to 0 ps on the rerouted wires, with the balance stage's swaps lifting setup to the target. The route and ECO stages repair hold to 12 ps. The rule's 21 ps ahead of the reroute (R21) broke the base's utilization band (specification, section Release 2.0, Margins).
 - The reset-output check (``flow/check_reset_outputs.tcl``) times each reset port to the handshake outputs of its domain with preset and clear arcs at SS, TT and FF, against one period of the output's clock less its output delay (interface note, section Clocks and resets), and ``make reset-outputs-bad`` shows it failing.
 - The bench has two more runs, restart and host_timing, twelve in all (testbench note).
 - The refit takes the base's spare list and chain order, so both revisions are one logic; ``signoff/kokopu_srs_north_v2_logic.toml`` holds it, and ``make spare-name-bad`` shows it failing on a refit with one spare flop renamed.
@@ -34,9 +34,9 @@ Open items
 ~~~~~~~~~~
 
 - A release run of 2.0 with the port repairs that ends ``SIGNOFF PASS`` for both revisions.
-- The hold margin: 21 ps ahead of the full reroute costs about ten thousand buffers a revision and likely both utilization bands (record R21). The next attempt repairs, after the full reroute, only the endpoints that it leaves below the target, with only their nets routed again.
+- The repair stage has not run on a routed database: R22 (``runs/r22_release_run.rst``), its first run, started from commit 0bddb37 with an empty build folder and had not reached the ECO stage when the work was landed. Whether it routes its changed nets in six rounds, and how far the new wires move its figures, is open.
 - The refit's margins, open since R20N (setup -4.9 ps, hold +4.1 ps, in ``signoff/pending``), and the refit's metal-only trial.
-- The reset-output check on a final layout, and its second broken copy.
+- The reset-output check inside ``make signoff`` on a final layout, at TT and on the refit (R21 ran it by hand on the base's final database at SS and FF, and its broken copy failed).
 - The items of releases 1.1 and 1.0 below that concern the design (cell count against the plan, the bench's step-count wrap) stay open in 2.0.
 
 Earlier runs of 2.0: R20 and R20N (``runs/r20_release_run.rst``), before the port repairs, signed off the base (setup +21.8 ps, hold +9.0 ps) and missed the refit's margins (setup -4.9 ps, hold +4.1 ps); R20T signed off the base's metal-only trial with no cell added or moved and three nets routed again.

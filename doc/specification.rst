@@ -374,6 +374,7 @@ The patched sources are synthesized by the 1.0 synthesis script and taken throug
 
 - placement by ``flow/place_v2.tcl``, which is the 1.0 placement with the spare cells inserted after the scan stitch;
 - the tree, route and ECO stages of release 1.0 run under larger repair margins (``flow/margins_v2.tcl``, table below);
+- a repair stage of its own after the ECO stage's full reroute (``flow/eco_repair.sh``), which routes again only the nets that it changes;
 - a balance stage of its own (``flow/balance_v2.tcl``) with the 2.0 margins as targets.
 
 Spare cells
@@ -409,7 +410,7 @@ The base chooses the list (names, cells, each flop's clock) and writes it to its
 Margins
 ~~~~~~~
 
-A metal-only change can neither resize nor swap a base cell, so the margin must be in the layout before tapeout. Each revision must have at least +10 ps of setup at SS in func and shift and +5 ps of hold at FF as sign-off measures them. The ECO stage routes every signal net again after its repair, and in release 1.0 that moved the worst setup path by up to 12 ps and hold by up to 16 ps (records R13 and R14). Each repair ahead of it therefore aims at the target plus that shift, 22 ps of setup and 21 ps of hold, except the route stage's hold repair. That repair runs on global routes and routes each new buffer's nets again, which at 21 ps (10,251 endpoints in the base) had not ended after 70 minutes (record R21), so it keeps 12 ps, and the ECO stage repairs hold to 21 ps on the extracted wires ahead of the reroute:
+A metal-only change can neither resize nor swap a base cell, so the margin must be in the layout before tapeout. Each revision must have at least +10 ps of setup at SS in func and shift and +5 ps of hold at FF as sign-off measures them. The ECO stage routes every signal net again after its repair, and that reroute moved the worst setup path by up to 12 ps and hold by up to 16 ps in release 1.0 (records R13 and R14) and hold by up to 18.8 ps in release 2.0 (record R20, refit). A repair ahead of it would have to aim at the target plus that shift, 22 ps of setup and 21 ps of hold. For setup that is affordable. For hold it is not: at 21 ps the ECO stage inserted 10,321 buffers on the base's scan hops and put its utilization at 53.8%, over its band (record R21). The last repair is therefore a repair stage after the full reroute (``flow/eco_repair.sh``, ``flow/eco_repair.tcl``). It extracts the rerouted wires, repairs slew and capacitance (10% margins), setup and hold on them, legalizes only the new and resized cells, and routes again only the nets that it changed, by the ECO stage's rounds below, so no full reroute follows it. A net that it changes has no parasitics until it is routed, so its timing misses only the new wires' delay, which can lower setup and can only raise hold. Its hold margin is therefore the target plus 1 ps. Its setup margin is 0 ps, and the balance stage's swaps, which keep every wire, lift setup to the target (from +2.8 to +28.5 ps in R21's base). The repairs ahead of the reroute then only keep the repair stage small: the ECO stage aims setup at 22 ps and hold at 12 ps, and the route stage's hold repair keeps 12 ps, because it runs on global routes and routes each new buffer's nets again (at 21 ps it had not ended after 70 minutes on 10,251 endpoints, record R21):
 
 .. list-table::
    :header-rows: 1
@@ -425,9 +426,14 @@ A metal-only change can neither resize nor swap a base cell, so the margin must 
      - 12
    * - ECO
      - 22
-     - 21
+     - 12
+   * - Repair
+     - 0
+     - 6
 
-In the ECO stage the routed wires are extracted again ahead of each repair_timing, because the stage's repair_design leaves the resizer timing every net by wire load models, which hide long wires (record R19). The ECO stage's full reroute may leave a routing marker that the router cannot clear in a full route (record R20: one, on the refit). Under release 2.0 such a marker does not stop the stage: the signal nets that the router's report names are listed, the stage writes its database, and only those nets are routed again by the rounds of the metal-only trial below; the stage fails if a marker names no signal net or if six rounds leave one at a routed net. The balance stage then swaps cells of paths still below its targets for twins of the same footprint, with the rules of the design review (cases 26 to 28 and 30): a swap is kept only if every net on the cell's pins stays 5% inside the slew and capacitance limits, it is timed in both modes, and its floors are relative to the stage's own timing of its start database. SLVT stays at most 28% of the cells, utilization within 2.5 points of 50% (base) and 55.5% (refit) with the spares counted, IR drop within 3%, and the clock pair within 10 ps at every corner.
+No run has taken the repair stage yet; the first is R22 (run records).
+
+In the ECO stage the routed wires are extracted again ahead of each repair_timing, because the stage's repair_design leaves the resizer timing every net by wire load models, which hide long wires (record R19). The ECO stage's full reroute may leave a routing marker that the router cannot clear in a full route (record R20: one, on the refit). Under release 2.0 such a marker does not stop the stage: the signal nets that the router's report names are listed, the stage writes its database, and only those nets are routed again by the rounds of the metal-only trial below; the stage fails if a marker names no signal net or if six rounds leave one at a routed net. The repair stage's rounds fail in the same way if six rounds leave a marker. The balance stage then swaps, on the repair stage's database, cells of paths still below its targets for twins of the same footprint, with the rules of the design review (cases 26 to 28 and 30): a swap is kept only if every net on the cell's pins stays 5% inside the slew and capacitance limits, it is timed in both modes, and its floors are relative to the stage's own timing of its start database. SLVT stays at most 28% of the cells, utilization within 2.5 points of 50% (base) and 55.5% (refit) with the spares counted, IR drop within 3%, and the clock pair within 10 ps at every corner.
 
 Sign-off and the metal-only trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

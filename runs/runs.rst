@@ -337,6 +337,24 @@ Runs
      - 0
      - 0 (route stage's detailed routing)
      - 21,405 (synthesis)
+   * - R22
+     - 0bddb37
+     - release run of 2.0 with the repair stage after the ECO stage's full reroute, from an empty build folder; ended by the session's stop in its first stages, with no figure
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R22N
+     - 0bddb37
+     - the refit of R22; ended by the session's stop in its first stages, with no figure
+     -
+     -
+     -
+     -
+     -
+     -
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 

@@ -8,17 +8,19 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 
 ## Releases
 
-**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0 is not signed off. Its sources now carry four port repairs, and their release run R21 did not reach sign-off in this session (below); before the repairs, R20 signed off the base and the refit missed its margins (R20N).**
+**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0 is not signed off. Its sources now carry four port repairs, and neither their release run R21 nor R22, which adds a repair stage after the ECO stage's full reroute, has reached sign-off (below); before the repairs, R20 signed off the base and the refit missed its margins (R20N).**
 
 | Release | What it is | Rebuilt by | State |
 | --- | --- | --- | --- |
 | 1.0 | Both revisions, base and refit (north), from rtl/ | `make signoff-1.0` | signed off (R14, commit e4fdfe4) |
 | 1.1 | 1.0 with the step deadline, as an ECO on each 1.0 final database | `make signoff-1.1` | `SIGNOFF OPEN` on nets_rerouted (R18, commit 44d4981); final databases in `runs/release_1.1.sha256` |
-| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | not signed off: R21 (commit e754add) reached the ECO stage; before the repairs, base `SIGNOFF PASS` in R20 (commit 16df7bb), refit open (R20N) |
+| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | not signed off: R21 (commit e754add) reached sign-off with the base's utilization over its band; R22 (commit 0bddb37) started; before the repairs, base `SIGNOFF PASS` in R20 (commit 16df7bb), refit open (R20N) |
 
 Release 2.0 changes nothing at the block's boundary. Its function is release 1.1's with four repairs of the run control and the status bits (interface note, section Changes from release 1.0), its ID (0x53525302) is 1.1's, and every port, pin shape and coordinate, both outlines, the clocks, port budgets, power pins and keep-outs are those of releases 1.0 and 1.1, so it drops into a 1.1 floorplan. Its GDS, netlist and views are new, and each revision carries 100 groups of spare cells (1,200 cells: scan flops on ungated clock leaves, NAND2, NOR2, AOI22, OAI22, XOR2, inverters and a buffer, inputs tied, outputs free) with every register within 30 um of a group, for later changes in metal alone (integration note, section Release 2.0). Such a change can neither resize nor swap a cell, so 2.0 targets a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0).
 
-## Release 2.0: R21
+## Release 2.0: R21 and R22
+
+R22 (`runs/r22_release_run.rst`) is the release run with the repair stage (specification, section Release 2.0, Margins): the route and ECO stages repair hold to 12 ps, and after the ECO stage's full reroute a repair stage repairs setup to 0 ps and hold to 6 ps on the rerouted wires and routes again only the nets that it changed. It was started from commit 0bddb37 in a clean clone with an empty build folder, and was in placement when this work was landed, so it has no figure yet; the repair stage has not yet run on a routed database. The table below is R21's.
 
 R21 (`runs/r21_release_run.rst`) is 2.0's release run with the four port repairs (interface note, section Changes from release 1.0), the reset-output check and the hold margins of the specification's rule: one `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone beside the locked files, first started from commit c1ac515 with an empty build folder and restarted from commit e754add after its route stage's hold repair at 21 ps proved too slow (the record gives both starts). **R21 did not reach a verdict in this session: when the work was landed, the base's whole sign-off run was under way (every group that had ended passed) and the refit's ECO stage was waiting for the lock. So no layout with the port repairs is signed off yet, and the table below gives what R21 measured up to there.** The last signed-off 2.0 base, R20's, has the sources before the repairs.
 
@@ -40,9 +42,9 @@ Every figure comes from the run named in its column: the sign-off command's from
 
 What R21 showed, and what is open in 2.0:
 
-- The hold margin. The specification's rule (target plus the full reroute's shift, 21 ps) was applied at the ECO stage and costs about ten thousand hold buffers on scan hops in each revision, which would likely break both utilization bands (record R21, section Hold margin). At the route stage 21 ps could not run inside a session, so that stage keeps 12 ps. A smaller figure cannot be derived from the measured shifts (5 to 19 ps), so the next run repairs the endpoints that the full reroute leaves below the target on the routed wires, with only their nets routed again.
+- The hold margin. The specification's rule (target plus the full reroute's shift, 21 ps) was applied at R21's ECO stage and costs about ten thousand hold buffers on scan hops in each revision, which broke the base's utilization band and would likely break the refit's (record R21, section Hold margin). The specification now puts the last repair after the full reroute (the repair stage), with hold at 12 ps ahead of it; R22 is its first run and has no result yet.
 - The release run of 2.0 with the port repairs that ends `SIGNOFF PASS` for both revisions, and with it the refit's margins (R20N missed them: setup -4.9 ps, hold +4.1 ps) and the refit's metal-only trial.
-- The reset-output check and its second broken copy on a final layout.
+- The reset-output check inside `make signoff` on a final layout (R21 ran it by hand on the base at SS and FF; its broken copy failed).
 
 R20 (`runs/r20_release_run.rst`), the release run of 2.0 before the port repairs, with its refit continuation R20N, and R19 (`runs/r19_respin.rst`), the development build before it, are kept as records, as are the metal-only trials R19T and R20T (`runs/r19t_metal_trial.rst`, R20T in R20's record). Release 1.1's figures (R18) and release 1.0's (R14) are in `doc/release_notes.rst` and their run records. `make signoff-1.0` and `make signoff-1.1`, and release 1.1's ECO scripts behind them, stay in the tree outside `make signoff` and CI; they ran as released at commits e4fdfe4 (R14) and 44d4981 (R18), and since then only the comment of func.sdc's section RESETS changed among their inputs, which changes their stage keys but no command (they have not been run again). Releases 1.0 and 1.1 carry the four port faults that 2.0 repairs. LANES is 4: at the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units, and two lanes would halve the solve rate and miss the specification's 340-cycle step bound, so the cell count stays open against the plan (120,439 cells at R21's synthesis). Nothing was padded or left out to move the count.
 
@@ -103,7 +105,7 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 | --- | --- |
 | `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 2.0's sources (1.1's patch with the port repairs and their tests) side by side, the model's own checks, and release 2.0's base through global placement with its spare cells, `signoff run --early` on the placed database and the floorplan check. CI took 1,025 s at the last landing (commit 5e899c5); most of the flow's time is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
-| `make signoff` | Release 2.0 from a clean checkout: every input of release 1.0's stage keys against its checksum (`runs/release_1.0_inputs.sha256`), the sources of 2.0 (1.1's patch, then `eco/ports/ports.patch` and `eco/ports/bench.patch`, in `build/v2/`), the broken copy of the port repairs' tests (`make ports-bench-bad`), both revisions of 2.0 side by side to GDS (the 1.0 flow's stages from the 1.0 synthesis script, placement with spare cells, the 2.0 repair margins, the ECO stage's rounds that route again only the nets of violations left by its full reroute, and the 2.0 balance stage), their whole `signoff run`, views and own checks with the spare-cell and reset-output checks, and the comparison of the two (the refit's frozen-only logic check against the base, the pin comparison against `doc/pin_comparison.rst`, and the broken copies). Each detailed route and each whole sign-off run takes one lock in turn, for memory (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which log the lock's periods in `build/.heavy.lock.log`). |
+| `make signoff` | Release 2.0 from a clean checkout: every input of release 1.0's stage keys against its checksum (`runs/release_1.0_inputs.sha256`), the sources of 2.0 (1.1's patch, then `eco/ports/ports.patch` and `eco/ports/bench.patch`, in `build/v2/`), the broken copy of the port repairs' tests (`make ports-bench-bad`), both revisions of 2.0 side by side to GDS (the 1.0 flow's stages from the 1.0 synthesis script, placement with spare cells, the 2.0 repair margins, the ECO stage's rounds that route again only the nets of violations left by its full reroute, the repair stage after that reroute, and the 2.0 balance stage), their whole `signoff run`, views and own checks with the spare-cell and reset-output checks, and the comparison of the two (the refit's frozen-only logic check against the base, the pin comparison against `doc/pin_comparison.rst`, and the broken copies). Each detailed route and each whole sign-off run takes one lock in turn, for memory (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which log the lock's periods in `build/.heavy.lock.log`). |
 | `make metal-trial-base`, `make metal-trial-north` | The metal-only trial on a copy of each revision's 2.0 final database: one spare buffer put into one net, only the changed nets routed, a whole sign-off run (`signoff/kokopu_srs_v2_trial.toml`, `signoff/kokopu_srs_north_v2_trial.toml`), and the clock pair on its own extraction. Not part of `make signoff`. |
 | `make signoff-1.1` | Release 1.1 as released: both revisions' 1.0 stages to GDS, a stop if a 1.0 final database differs from release 1.0's SHA-256 (`runs/release_1.0.sha256`), both ECOs with their whole sign-off runs and own checks, the comparison of the two ECO databases, and the ECO databases against release 1.1's SHA-256 (`runs/release_1.1.sha256`). R18 took 18,862 s (5 h 14 min) on a clean clone of 44d4981 as `make signoff`. |
 | `make signoff-1.0` | Release 1.0's two-revision run, as R14 ran it (17,119 s). `make signoff-design DESIGN=...` does one revision. |
