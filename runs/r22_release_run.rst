@@ -18,7 +18,7 @@ Started at 14:54 UTC from commit 0bddb37. ``release-1.0-inputs`` passed, and ``m
    FAIL  bench        15 of 17 items passed, 31 s
    ports-bench-bad: failed as expected, in runs host_timing restart
 
-Synthesis and the base's floorplan came from an earlier start of the same commit's predecessor 5fd43ac in the same clone a few minutes before, which was stopped in placement so that the run would start from the commit that wires the repair stage; their keys are the same at both commits.
+Synthesis and the base's floorplan came from an earlier start of the same commit's predecessor 5fd43ac in the same clone (started 14:34 UTC), which was stopped in placement at 14:53 UTC so that the run would start from the commit that wires the repair stage; their keys are the same at both commits.
 
 The session's time ran out for this run: a full run of both revisions takes four and a half hours or more (R21), and this session had about two left when R22 began. The run was still going when the session's work was landed and is ended by the session's stop. No stage from placement on has a figure in this record, and the repair stage has not yet run on a routed database.
 
