@@ -20,7 +20,27 @@ Started at 14:54 UTC from commit 0bddb37. ``release-1.0-inputs`` passed, and ``m
 
 Synthesis and the base's floorplan came from an earlier start of the same commit's predecessor 5fd43ac in the same clone (started 14:34 UTC), which was stopped in placement at 14:53 UTC so that the run would start from the commit that wires the repair stage; their keys are the same at both commits.
 
-The session's time ran out for this run: a full run of both revisions takes four and a half hours or more (R21), and this session had about two left when R22 began. The run was still going when the session's work was landed and is ended by the session's stop. No stage from placement on has a figure in this record, and the repair stage has not yet run on a routed database.
+Stage times and figures up to the landing (stage logs in the clone's build folder; slack on the stages' own parasitics at SS for setup and FF for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - Refit
+   * - Placement
+     - 1,129 s
+     - 1,142 s
+   * - Tree
+     - 935 s; setup +15.41 ps, hold +12.90 ps (6,160 hold buffers)
+     - 831 s; setup +16.36 ps, hold +13.97 ps
+   * - Route, after its repair on global routes
+     - setup +19.17 ps, hold +7.85 ps (81 hold buffers); detailed routing under way at landing
+     - global routing and repair under way at landing
+
+These are R21's figures to the hundredth of a picosecond (R21: tree +15.4 / +12.9 ps and +16.4 / +14.0 ps, route +19.2 / +7.9 ps), as they should be: the tree, route and ECO margins of the two runs differ only in the ECO stage's hold margin, and the runs repeat at a fixed thread count.
+
+The session's time ran out for this run: a full run of both revisions takes four and a half hours or more (R21), and the session's first change was made only at about 14:20 UTC. The run was still going when the session's work was landed and is ended by the session's stop. No stage from the ECO stage on has run, so the repair stage has not yet run on a routed database.
 
 Open
 ----
