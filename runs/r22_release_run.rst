@@ -35,12 +35,12 @@ Stage times and figures up to the landing (stage logs in the clone's build folde
      - 935 s; setup +15.41 ps, hold +12.90 ps (6,160 hold buffers)
      - 831 s; setup +16.36 ps, hold +13.97 ps
    * - Route, after its repair on global routes
-     - setup +19.17 ps, hold +7.85 ps (81 hold buffers); detailed routing under way at landing
+     - 3,340 s; setup +19.17 ps, hold +7.85 ps (81 hold buffers); detailed routing ended with 0 violations (peak 31.1 GB)
      - global routing and repair under way at landing
 
 These are R21's figures to the hundredth of a picosecond (R21: tree +15.4 / +12.9 ps and +16.4 / +14.0 ps, route +19.2 / +7.9 ps), as they should be: the tree, route and ECO margins of the two runs differ only in the ECO stage's hold margin, and the runs repeat at a fixed thread count.
 
-The session's time ran out for this run: a full run of both revisions takes four and a half hours or more (R21), and the session's first change was made only at about 14:20 UTC. The run was still going when the session's work was landed and is ended by the session's stop. No stage from the ECO stage on has run, so the repair stage has not yet run on a routed database.
+The session's time ran out for this run: a full run of both revisions takes four and a half hours or more (R21), and the session's first change was made only at about 14:20 UTC. The run was still going when the session's work was landed and is ended by the session's stop. The base's ECO stage had begun and the refit's route stage was under way; neither has a figure here, and the repair stage has not yet run on a routed database.
 
 Open
 ----

@@ -339,13 +339,13 @@ Runs
      - 21,405 (synthesis)
    * - R22
      - 0bddb37
-     - release run of 2.0 with the repair stage after the ECO stage's full reroute, from an empty build folder; reached the route stage's detailed routing and was ended by the session's stop
+     - release run of 2.0 with the repair stage after the ECO stage's full reroute, from an empty build folder; route stage passed (0 violations); ended by the session's stop in the ECO stage
      - +19.2 ps (route stage, global routes)
      -
      - +7.9 ps (route stage, global routes)
-     -
-     -
-     -
+     - 0
+     - 0 (route stage's detailed routing)
+     - 21,405 (synthesis)
    * - R22N
      - 0bddb37
      - the refit of R22: tree passed (+16.4 ps setup, +14.0 ps hold); ended by the session's stop in its route stage
