@@ -40,7 +40,13 @@ Stage times and figures up to the landing (stage logs in the clone's build folde
 
 These are R21's figures to the hundredth of a picosecond (R21: tree +15.4 / +12.9 ps and +16.4 / +14.0 ps, route +19.2 / +7.9 ps), as they should be: the tree, route and ECO margins of the two runs differ only in the ECO stage's hold margin, and the runs repeat at a fixed thread count.
 
-The session's time ran out for this run: a full run of both revisions takes four and a half hours or more (R21), and the session's first change was made only at about 14:20 UTC. The run was still going when the session's work was landed and is ended by the session's stop. The base's ECO stage had begun and the refit's route stage was under way; neither has a figure here, and the repair stage has not yet run on a routed database.
+The session's time ran out for this run: a full run of both revisions takes four and a half hours or more (R21), and the session's first change was made only at about 14:20 UTC. The run was still going when the session's work was landed and is ended by the session's stop. The base's ECO stage read -2.29 ps of setup and -2.90 ps of hold on its extraction before its repair (R21: -2.3 and -2.9 ps), and its hold repair at 12 ps found 125 endpoints and inserted 122 buffers, against 11,080 endpoints and 10,321 buffers at 21 ps in R21::
+
+   margins: repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+   [INFO RSZ-0046] Found 125 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 122 hold buffers.
+
+Its full reroute was still to come at landing, and the refit's route stage was under way. So the repair stage has not yet run on a routed database.
 
 Open
 ----

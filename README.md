@@ -20,7 +20,7 @@ Release 2.0 changes nothing at the block's boundary. Its function is release 1.1
 
 ## Release 2.0: R21 and R22
 
-R22 (`runs/r22_release_run.rst`) is the release run with the repair stage (specification, section Release 2.0, Margins): the route and ECO stages repair hold to 12 ps, and after the ECO stage's full reroute a repair stage repairs setup to 0 ps and hold to 6 ps on the rerouted wires and routes again only the nets that it changed. It was started from commit 0bddb37 in a clean clone with an empty build folder, and was in the base's ECO stage when this work was landed. Its figures up to there repeat R21's (tree and route stages, record R22); the repair stage has not yet run on a routed database. The table below is R21's.
+R22 (`runs/r22_release_run.rst`) is the release run with the repair stage (specification, section Release 2.0, Margins): the route and ECO stages repair hold to 12 ps, and after the ECO stage's full reroute a repair stage repairs setup to 0 ps and hold to 6 ps on the rerouted wires and routes again only the nets that it changed. It was started from commit 0bddb37 in a clean clone with an empty build folder, and was in the base's ECO stage when this work was landed. Its figures up to there repeat R21's (tree and route stages, record R22), and its ECO stage's hold repair at 12 ps inserted 122 buffers where R21's at 21 ps inserted 10,321; the repair stage has not yet run on a routed database. The table below is R21's.
 
 R21 (`runs/r21_release_run.rst`) is 2.0's release run with the four port repairs (interface note, section Changes from release 1.0), the reset-output check and the hold margins of the specification's rule: one `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` in a clean clone beside the locked files, first started from commit c1ac515 with an empty build folder and restarted from commit e754add after its route stage's hold repair at 21 ps proved too slow (the record gives both starts). **R21 did not reach a verdict in this session: when the work was landed, the base's whole sign-off run was under way (every group that had ended passed) and the refit's ECO stage was waiting for the lock. So no layout with the port repairs is signed off yet, and the table below gives what R21 measured up to there.** The last signed-off 2.0 base, R20's, has the sources before the repairs.
 
