@@ -38,7 +38,7 @@ Stage times and figures up to the landing (stage logs in the clone's build folde
      - 3,340 s; setup +19.17 ps, hold +7.85 ps (81 hold buffers); detailed routing ended with 0 violations (peak 31.1 GB)
      - global routing and repair under way at landing
 
-These are R21's figures to the hundredth of a picosecond (R21: tree +15.4 / +12.9 ps and +16.4 / +14.0 ps, route +19.2 / +7.9 ps), as they should be: the tree, route and ECO margins of the two runs differ only in the ECO stage's hold margin, and the runs repeat at a fixed thread count.
+These equal R21's figures to the tenth of a picosecond that R21's record gives (R21: tree +15.4 / +12.9 ps and +16.4 / +14.0 ps, route +19.2 / +7.9 ps), as they should be: the tree, route and ECO margins of the two runs differ only in the ECO stage's hold margin, and the runs repeat at a fixed thread count.
 
 The session's time ran out for this run: a full run of both revisions takes four and a half hours or more (R21), and the session's first change was made only at about 14:20 UTC. The run was still going when the session's work was landed and is ended by the session's stop. The base's ECO stage read -2.29 ps of setup and -2.90 ps of hold on its extraction before its repair (R21: -2.3 and -2.9 ps), and its hold repair at 12 ps found 125 endpoints and inserted 122 buffers, against 11,080 endpoints and 10,321 buffers at 21 ps in R21::
 
