@@ -27,8 +27,10 @@ for file in eco_changed_nets.txt eco_new_cells.txt 5_eco_current.odb 5_eco_curre
   [ -f "$build/$file" ] || { echo "eco_repair: FAIL the repair wrote no $file"; exit 1; }
 done
 if [ ! -s "$build/eco_changed_nets.txt" ]; then
-  echo "eco_repair: the repair changed no net; the ECO stage's database goes on unchanged"
-  cp "$start/5_eco.odb" "$start/5_repair.odb"
+  # Only swaps of the same footprint, or no edit: every wire stands, and the repaired database
+  # goes on without routing.
+  echo "eco_repair: the repair changed no net; its database goes on without routing"
+  cp "$build/5_eco_current.odb" "$start/5_repair.odb"
   exit 0
 fi
 

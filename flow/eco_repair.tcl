@@ -74,6 +74,13 @@ foreach net [$block getNets] {
 # R21's base), but could not lift R20N's -48.6 ps, which this repair takes.
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 6}]
+# The resizer runs inside an incremental global route, as in the ECO stage's repair on global
+# routes. Without one, its first cell swap crashed this session (Signal 11 in
+# GlobalRouter::addDirtyNet, called from dbInst::swapMaster) in R23's first repair stage, with
+# the extraction read from its own session and from another alike; with one, the same repair ran
+# (R23, the base). The global routes that it starts from are the ECO stage's guides; the changed
+# nets lose their wires below, and the rounds route them again.
+global_route -start_incremental
 # Slew and capacitance first, with a margin for the changed nets' wires, on the same grounds.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -81,6 +88,7 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 set_dont_use $delay_cells
+global_route -end_incremental
 puts "eco_repair: after, with the new nets' wires not yet extracted"
 report_worst_slack -max
 report_worst_slack -min
