@@ -60,8 +60,12 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set pins_before {}
+set wired_before {}
 foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} { dict set wired_before [$net getName] 1 }
+  }
 }
 
 # REPAIR
@@ -141,12 +145,20 @@ foreach inst [$block getInsts] {
   }
 }
 set changed {}
+set unwired 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set touched 1 }
+  }
+  # The incremental global route removes the detailed wires of every net on a swapped cell's
+  # pins, a swap of the same footprint too (R23's base: the three nets of its one SLVT swap were
+  # left without wires and open in sign-off's LVS). Such a net is routed again as well.
+  if {[$net getWire] eq "NULL" && [dict exists $wired_before $name]} {
+    set touched 1
+    incr unwired
   }
   if {$touched} {
     lappend changed $name
@@ -159,6 +171,7 @@ close $file
 set file [open $build_dir/eco_changed_nets.txt w]
 foreach name $changed { puts $file $name }
 close $file
-puts "eco_repair: [dict size $changed_cells] cells added, resized or moved, [llength $changed] nets to route"
+puts "eco_repair: [dict size $changed_cells] cells added, resized or moved, [llength $changed] nets to route,\
+  $unwired of them without the wires that they had"
 write_db $build_dir/5_eco_current.odb
 write_def $build_dir/5_eco_current.def
