@@ -201,7 +201,7 @@ The faults below were found in the plan before design work, by working concrete 
      - Release 2.0's hold repair margins (12 ps at the route and ECO stages) sat 9 ps below the specification's own rule, the target plus the shift that the ECO stage's full reroute gave (5 + 16 ps).
      - medium
      - The last repair moves after the full reroute: a repair stage (``flow/eco_repair.sh``) repairs slew, capacitance, setup to 0 ps and hold to 6 ps on the rerouted wires and routes again only the nets that it changed, so no reroute shift comes after it. The rule's 21 ps ahead of the reroute was tried first (R21): 10,321 buffers in the base and utilization at 53.8%, over its band. The route and ECO stages now repair hold to 12 ps, to keep the repair stage small. Specification, section Release 2.0, Margins.
-     - The repair stage's log (``eco_repair:`` lines, before and after) and the sign-off hold figures of each revision. Open: no run has finished the repair stage yet (R22 was started from commit 0bddb37).
+     - The repair stage's log (``eco_repair:`` lines, before and after) and the sign-off hold figures of each revision. R23: the refit met both margins in sign-off (setup +33.3 ps, hold +7.3 ps); the base's repair stage left the three nets of its one swap without wires (LVS opens), repaired in the flow by commit 0331703 and not yet run.
 
 Notes on threshold-voltage swap passes
 --------------------------------------

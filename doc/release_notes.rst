@@ -34,7 +34,7 @@ Open items
 ~~~~~~~~~~
 
 - A release run of 2.0 with the port repairs that ends ``SIGNOFF PASS`` for both revisions.
-- The repair stage has not run on a routed database: R22 (``runs/r22_release_run.rst``), its first run, started from commit 0bddb37 with an empty build folder and had not reached the ECO stage when the work was landed. Whether it routes its changed nets in six rounds, and how far the new wires move its figures, is open.
+- R23 (``runs/r23_release_run.rst``) took the repair stage on both revisions. The refit passed every layout check with its margins met (setup +33.3 ps, hold +7.3 ps), and its verdict failed only on three pending rows that no longer fail, removed since; its sign-off has not been run again. The base failed on three nets that the repair stage left without wires (the flow now routes them, commit 0331703, not yet run) and on a clock slew of 69.1 ps against 60 ps at TT on three fab_clk pins of the pass-through, not yet analysed.
 - The refit's margins, open since R20N (setup -4.9 ps, hold +4.1 ps, in ``signoff/pending``), and the refit's metal-only trial.
 - The reset-output check inside ``make signoff`` on a final layout, at TT and on the refit (R21 ran it by hand on the base's final database at SS and FF, and its broken copy failed).
 - The items of releases 1.1 and 1.0 below that concern the design (cell count against the plan, the bench's step-count wrap) stay open in 2.0.

@@ -355,6 +355,24 @@ Runs
      -
      -
      -
+   * - R23
+     - 51e1a76
+     - release run of 2.0 with the repair stage, from an empty build folder (first started from eb3bc7c); whole sign-off run: SIGNOFF FAIL on routing, lvs and parasitics (3 nets of the repair stage's one swap left without wires) and clocks (slew at TT on 3 fab_clk pins)
+     - +19.1 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 3 opens (lvs); drc passed
+     - 17,725.7 (utilization 50.9%)
+   * - R23N
+     - 51e1a76
+     - the refit of R23; whole sign-off run: every layout check passed, SIGNOFF FAIL only on the three pending rows of R20N's margins, which no longer fail
+     - +33.3 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 17,876.2 (utilization 57.0%)
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 

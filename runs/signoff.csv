@@ -46,19 +46,19 @@ kokopu_srs_north_overrun,timed_endpoints,67242
 kokopu_srs_north_overrun,wire_length_um,1.02699e+06
 kokopu_srs_north_v2,bench_pass_cycles,321
 kokopu_srs_north_v2,bench_quiet_step_cycles,324
-kokopu_srs_north_v2,cell_area_um2,17698.4
+kokopu_srs_north_v2,cell_area_um2,17673.9
 kokopu_srs_north_v2,core_area_um2,39969.9
 kokopu_srs_north_v2,die_area_um2,40904.3
-kokopu_srs_north_v2,excepted_endpoints,5828
+kokopu_srs_north_v2,excepted_endpoints,5830
 kokopu_srs_north_v2,exceptions,9
-kokopu_srs_north_v2,hold_slack_ns,0.004146
+kokopu_srs_north_v2,hold_slack_ns,0.007314
 kokopu_srs_north_v2,max_delays_ns,1
 kokopu_srs_north_v2,period_ns,1.111
-kokopu_srs_north_v2,power_mw,92.7723
-kokopu_srs_north_v2,setup_slack_ns,-0.00493
-kokopu_srs_north_v2,synth_cells,120255
-kokopu_srs_north_v2,timed_endpoints,67242
-kokopu_srs_north_v2,wire_length_um,1.04482e+06
+kokopu_srs_north_v2,power_mw,92.4368
+kokopu_srs_north_v2,setup_slack_ns,0.03332
+kokopu_srs_north_v2,synth_cells,120423
+kokopu_srs_north_v2,timed_endpoints,67246
+kokopu_srs_north_v2,wire_length_um,1.03801e+06
 kokopu_srs_overrun,bench_pass_cycles,321
 kokopu_srs_overrun,bench_quiet_step_cycles,324
 kokopu_srs_overrun,cell_area_um2,17183.1
@@ -76,19 +76,19 @@ kokopu_srs_overrun,timed_endpoints,67242
 kokopu_srs_overrun,wire_length_um,861465
 kokopu_srs_v2,bench_pass_cycles,321
 kokopu_srs_v2,bench_quiet_step_cycles,324
-kokopu_srs_v2,cell_area_um2,17527
+kokopu_srs_v2,cell_area_um2,17513.8
 kokopu_srs_v2,core_area_um2,43473.3
 kokopu_srs_v2,die_area_um2,44433.3
-kokopu_srs_v2,excepted_endpoints,5828
+kokopu_srs_v2,excepted_endpoints,5830
 kokopu_srs_v2,exceptions,9
-kokopu_srs_v2,hold_slack_ns,0.008998
+kokopu_srs_v2,hold_slack_ns,0.007313
 kokopu_srs_v2,max_delays_ns,1
 kokopu_srs_v2,period_ns,1.111
-kokopu_srs_v2,power_mw,91.9694
-kokopu_srs_v2,setup_slack_ns,0.02184
-kokopu_srs_v2,synth_cells,120255
-kokopu_srs_v2,timed_endpoints,67242
-kokopu_srs_v2,wire_length_um,855014
+kokopu_srs_v2,power_mw,91.8137
+kokopu_srs_v2,setup_slack_ns,0.019063
+kokopu_srs_v2,synth_cells,120423
+kokopu_srs_v2,timed_endpoints,67246
+kokopu_srs_v2,wire_length_um,854070
 kokopu_srs_v2_trial,bench_pass_cycles,321
 kokopu_srs_v2_trial,bench_quiet_step_cycles,324
 kokopu_srs_v2_trial,cell_area_um2,17527

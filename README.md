@@ -2,23 +2,42 @@
 
 Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics simulator for hardware-in-the-loop test. Each simulation step it solves the nodal equations of a 32-node converter subcircuit whose diodes and IGBTs are two-region piecewise-linear devices, re-evaluates every device's region, and repeats until the region pattern settles or an iteration cap is reached. The inverse of the conductance matrix is kept in FP32, and each region change is applied as a rank-one update. The tile is one flat ASAP7 block, `kokopu_srs`, at 900 MHz with 16 SRAM macros: four solve lanes with a fused multiply-add and three banks each, a device evaluator, an element unit for the inductor and capacitor companions, a probe buffer, a step sequencer, an AXI4-Lite host port, and a two-stage fabric pass-through on its own clock.
 
-![Base revision of release 2.0 before the port repairs, with its spare cells marked, gates and ties in cyan and flops in magenta (R20, the last 2.0 layout signed off)](runs/layout_v2_spares_r20.png)
+![Base revision of release 2.0 with the port repairs, spare cells marked, gates and ties in cyan and flops in magenta (R23)](runs/layout_v2_spares_r23.png)
 
-![Refit (north) of release 2.0 before the port repairs, with its spare cells marked (R20N)](runs/layout_north_v2_spares_r20.png)
+![Refit (north) of release 2.0 with the port repairs, spare cells marked (R23N)](runs/layout_north_v2_spares_r23.png)
 
 ## Releases
 
-**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0 is not signed off. Its sources now carry four port repairs, and neither their release run R21 nor R22, which adds a repair stage after the ECO stage's full reroute, has reached sign-off (below); before the repairs, R20 signed off the base and the refit missed its margins (R20N).**
+**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0 is not signed off. Its sources carry four port repairs. In their release run R23 every check of the refit's layout passed, with its margins met for the first time (setup +33.3 ps, hold +7.3 ps), and its verdict failed only on the pending rows that it made obsolete; the base failed on three nets that the repair stage left unrouted (repaired in the flow since, not yet run) and on a clock slew at TT (below).**
 
 | Release | What it is | Rebuilt by | State |
 | --- | --- | --- | --- |
 | 1.0 | Both revisions, base and refit (north), from rtl/ | `make signoff-1.0` | signed off (R14, commit e4fdfe4) |
 | 1.1 | 1.0 with the step deadline, as an ECO on each 1.0 final database | `make signoff-1.1` | `SIGNOFF OPEN` on nets_rerouted (R18, commit 44d4981); final databases in `runs/release_1.1.sha256` |
-| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | not signed off: R21 (commit e754add) reached sign-off with the base's utilization over its band; R22 (commit 0bddb37) started; before the repairs, base `SIGNOFF PASS` in R20 (commit 16df7bb), refit open (R20N) |
+| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | not signed off: R23 (commit 51e1a76): refit `SIGNOFF FAIL` only on obsolete pending rows, base `SIGNOFF FAIL` (routing, lvs, parasitics, clocks); before the repairs, base `SIGNOFF PASS` in R20 (commit 16df7bb) |
 
 Release 2.0 changes nothing at the block's boundary. Its function is release 1.1's with four repairs of the run control and the status bits (interface note, section Changes from release 1.0), its ID (0x53525302) is 1.1's, and every port, pin shape and coordinate, both outlines, the clocks, port budgets, power pins and keep-outs are those of releases 1.0 and 1.1, so it drops into a 1.1 floorplan. Its GDS, netlist and views are new, and each revision carries 100 groups of spare cells (1,200 cells: scan flops on ungated clock leaves, NAND2, NOR2, AOI22, OAI22, XOR2, inverters and a buffer, inputs tied, outputs free) with every register within 30 um of a group, for later changes in metal alone (integration note, section Release 2.0). Such a change can neither resize nor swap a cell, so 2.0 targets a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0).
 
-## Release 2.0: R21 and R22
+## Release 2.0: R23
+
+R23 (`runs/r23_release_run.rst`) is the release run with the port repairs and the repair stage after the ECO stage's full reroute, from an empty build folder in a clean clone: `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`, started from commit eb3bc7c and restarted from 51e1a76 after the repair stage's resizer crashed on the base (the stages before it were kept by their keys).
+
+| Target | Base, R23 | Refit, R23N |
+| --- | --- | --- |
+| core_clk 900 MHz at SS with 5% OCV; margin at least +10 ps | +19.1 ps (sign-off's slack group passed) | +33.3 ps (slack passed but for the obsolete pending row) |
+| Hold at FF; margin at least +5 ps | +7.3 ps | +7.3 ps |
+| core_clk and cfg_clk within 10 ps | -9.1 / +9.6 ps at SS / FF (balance stage); own check passed | -0.8 / +2.9 / +3.9 ps at SS / TT / FF |
+| Routing, LVS, parasitics | **fail: 3 nets open**, the nets of the repair stage's one swap, left without wires (flow repaired in commit 0331703, not yet run) | pass |
+| Clock slew | **fail at TT: 69.1 ps against 60 ps** on 3 fab_clk pins of the pass-through; not analysed | pass |
+| Utilization within 2.5 points of 50% (refit 55.5%) | 50.9% | 57.0% |
+| SLVT at most 28% of cells | 4.2% of 132,506 | 4.4% of 133,891 |
+| Reset ports to handshake outputs | pass at SS, TT and FF | pass at SS, TT and FF (worst 444.1 ps against 500 ps) |
+| DRC, IR drop, bench, gate-level simulation, mutants, equivalence, spare cells, comparison of the two | pass | pass |
+| Sign-off verdict | `SIGNOFF FAIL`: routing, lvs, parasitics, clocks | `SIGNOFF FAIL`: slack and goals, only on the three pending rows of R20N's margins, which no longer fail and are removed since |
+
+Open: the base again from its repair stage with commit 0331703, the base's clock slew at TT, the refit's sign-off without the removed rows, and both metal-only trials on R23's layouts. The records of R21 and R22, below, are kept.
+
+### R21 and R22
 
 R22 (`runs/r22_release_run.rst`) is the release run with the repair stage (specification, section Release 2.0, Margins): the route and ECO stages repair hold to 12 ps, and after the ECO stage's full reroute a repair stage repairs setup to 0 ps and hold to 6 ps on the rerouted wires and routes again only the nets that it changed. It was started from commit 0bddb37 in a clean clone with an empty build folder, and was in the base's ECO stage when this work was landed. Its figures up to there repeat R21's (tree and route stages, record R22), and its ECO stage's hold repair at 12 ps inserted 122 buffers where R21's at 21 ps inserted 10,321; the repair stage has not yet run on a routed database. The table below is R21's.
 
