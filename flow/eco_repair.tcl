@@ -68,6 +68,80 @@ foreach net [$block getNets] {
   }
 }
 
+# REGISTERS FAR FROM THEIR LEAF DRIVER
+# The clock pin slew limit (60 ps at TT) is met by the tree's leaves only where their registers
+# lie near the leaf buffer. In R23's base one leaf of fab_clk (clknet_leaf_45_fab_clk) had its
+# buffer 112.3 um from one of its registers (u_pass_through.stage2_data[1]) and 57 um from the
+# two others, with 26.9 fF of wire, and the far clock pin's slew was 69.1 ps at TT, the other
+# two 60.01 ps. Every other register of both revisions lay within 50 um of its leaf buffer, at
+# 44.9 ps or less (a survey of R23's final databases with sign-off's typical libraries and
+# extraction). A register more than 50 um from its leaf buffer therefore moves to the sibling
+# leaf, a leaf whose buffer hangs on the same branch net and so has the same gating and level,
+# whose buffer is nearest, where that one is at most half as far. Both leaves are routed again
+# by the rounds below, since their pins change. Clock gates and SRAM clock pins stay.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc leaf_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+proc tree_buffer_input {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} { return "" }
+  set input [$inst findITerm A]
+  return [expr {$input eq "NULL" ? "" : [$input getNet]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set far_limit [expr {50 * $dbu}]
+set far_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [leaf_driver $net]
+  if {$driver eq ""} continue
+  set branch [tree_buffer_input $driver]
+  if {$branch eq "" || $branch eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  foreach iterm [leaf_registers $net] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance <= $far_limit} continue
+    set best ""
+    set best_distance $distance
+    foreach load [$branch getITerms] {
+      if {![$load isInputSignal]} continue
+      set sibling [[[$load getInst] findITerm Y] getNet]
+      if {$sibling eq "NULL" || $sibling eq $net || ![llength [leaf_registers $sibling]]} continue
+      if {[tree_buffer_input [leaf_driver $sibling]] ne $branch} continue
+      lassign [[leaf_driver $sibling] getAvgXY] found sx sy
+      set sibling_distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$sibling_distance < $best_distance} { set best $sibling; set best_distance $sibling_distance }
+    }
+    if {$best eq "" || $best_distance > $distance / 2} {
+      puts [format "eco_repair: register %s stays on leaf %s, %.1f um from its buffer, no sibling leaf at half that" \
+        [[$iterm getInst] getName] [$net getName] [expr {$distance / double($dbu)}]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr far_moved
+    puts [format "eco_repair: register %s moved from leaf %s (buffer %.1f um away) to leaf %s (%.1f um)" \
+      [[$iterm getInst] getName] [$net getName] [expr {$distance / double($dbu)}] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+}
+puts "eco_repair: $far_moved registers moved to a nearer leaf"
+
 # REPAIR
 # Every net that this repair leaves alone keeps its extracted wires. A net that it changes has
 # no parasitics until it is routed, so its wire delay is missing from this session's timing,
