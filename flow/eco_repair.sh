@@ -35,8 +35,18 @@ if [ ! -s "$build/eco_changed_nets.txt" ]; then
 fi
 
 # ROUNDS
+# Both revisions' repair stages route at the same time, and a splice session holds the whole
+# routed database with its checks (23.8 GB in R24's first start, where a probe's splice beside it
+# was ended by the kernel for want of memory). The rounds' splices therefore take the heavy lock
+# too, the same lock that their detailed routes take inside their sessions.
 rm -f "$build/eco_released_nets.txt" "$build/eco_keepouts.txt"
 cp "$build/eco_changed_nets.txt" "$build/eco_round_nets.txt"
 source flow/eco_rounds_loop.sh
+plain_openroad=$openroad
+routed() {
+  env STAGE_SCRIPT="$1" HEAVY_LOCK="$HEAVY_LOCK" HEAVY_NAME="${HEAVY_NAME:-repair}" \
+    $plain_openroad flow/heavy_lock.tcl
+}
+openroad="flock $HEAVY_LOCK $plain_openroad"
 route_rounds "$build" "$build/logs/" eco_repair || exit 1
 cp "$build/5_eco.odb" "$start/5_repair.odb"
