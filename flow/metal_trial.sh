@@ -22,6 +22,15 @@ cp "$build/eco_changed_nets.txt" "$build/eco_round_nets.txt"
 cp "$build/5_eco_edit.odb" "$build/5_eco_current.odb"
 cp "$build/5_eco_edit.def" "$build/5_eco_current.def"
 source flow/eco_rounds_loop.sh
+# The splices take the heavy lock too, as in the repair stage (flow/eco_repair.sh): each holds
+# the whole routed database, and the two revisions' trials may run at once.
+plain_openroad=$openroad
+routed() {
+  env STAGE_SCRIPT="$1" HEAVY_LOCK="$HEAVY_LOCK" HEAVY_NAME="${HEAVY_NAME:-metal trial}" \
+    $plain_openroad flow/heavy_lock.tcl
+}
+openroad="flock $HEAVY_LOCK $plain_openroad"
 route_rounds "$build" "$build/logs/" metal_trial || exit 1
+openroad=$plain_openroad
 SOURCE_DB=$build/5_eco.odb $openroad flow/finish.tcl > "$build/logs/6_final.log" 2>&1
 exit 0
