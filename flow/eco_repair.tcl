@@ -220,6 +220,7 @@ foreach inst [$block getInsts] {
 }
 set changed {}
 set unwired 0
+set restored {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -229,15 +230,93 @@ foreach net [$block getNets] {
   }
   # The incremental global route removes the detailed wires of every net on a swapped cell's
   # pins, a swap of the same footprint too (R23's base: the three nets of its one SLVT swap were
-  # left without wires and open in sign-off's LVS). Such a net is routed again as well.
+  # left without wires and open in sign-off's LVS). A touched net is routed again anyway. An
+  # untouched one has the same pins at the same places as in the ECO stage's database, so it
+  # takes its wires back from there (below): R24's first start routed R23's three such nets by
+  # the rounds, which met shorts with the supply vias beside them and grew to 116 nets in four
+  # rounds.
   if {[$net getWire] eq "NULL" && [dict exists $wired_before $name]} {
-    set touched 1
-    incr unwired
+    if {$touched} {
+      incr unwired
+    } else {
+      lappend restored $name
+    }
   }
   if {$touched} {
     lappend changed $name
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+}
+
+# WIRES TAKEN BACK
+# Each such net's wires are copied from the ECO stage's database opcode by opcode, with layers,
+# vias and pins found again by name, as the rounds' splice (flow/eco_splice.tcl) copies a round's
+# routes.
+proc copy_wire {source target} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set wire [$source getWire]
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin $wire
+  $encoder begin [odb::dbWire_create $target]
+  set junctions {}
+  while {1} {
+    set opcode [$decoder next]
+    switch -- $opcode {
+      0 { $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType] }
+      1 { $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType] }
+      2 {
+        $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      }
+      3 {
+        $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      }
+      4 {
+        lassign [$decoder getPoint] x y
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y]
+      }
+      5 {
+        lassign [$decoder getPoint_ext] x y extension
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
+      }
+      6 {
+        set via [$block findVia [[$decoder getVia] getName]]
+        if {$via eq "NULL"} { error "eco_repair: block via [[$decoder getVia] getName] is not in the repaired database" }
+        dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+      }
+      7 { dict set junctions [$decoder getJunctionId] [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]] }
+      8 {
+        set index [$decoder getJunctionId]
+        $encoder addRect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+      }
+      9 {
+        set iterm [$decoder getITerm]
+        $encoder addITerm [[$block findInst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]]
+      }
+      10 { $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]] }
+      11 { error "eco_repair: net [$source getName] has a wire rule" }
+      12 break
+      default { error "eco_repair: opcode $opcode on net [$source getName]" }
+    }
+  }
+  $encoder end
+}
+if {[llength $restored]} {
+  set eco_db [odb::dbDatabase_create]
+  odb::read_db $eco_db $source_db
+  set eco_block [[$eco_db getChip] getBlock]
+  foreach name $restored {
+    set source [$eco_block findNet $name]
+    if {$source eq "NULL" || [$source getWire] eq "NULL"} { error "eco_repair: net $name has no wires in $source_db" }
+    copy_wire $source [$block findNet $name]
+  }
+  odb::dbDatabase_destroy $eco_db
+}
+foreach name $restored {
+  if {[[$block findNet $name] getWire] eq "NULL"} { error "eco_repair: net $name did not take its wires back" }
 }
 set file [open $build_dir/eco_new_cells.txt w]
 foreach name [dict keys $changed_cells] { puts $file $name }
@@ -246,6 +325,7 @@ set file [open $build_dir/eco_changed_nets.txt w]
 foreach name $changed { puts $file $name }
 close $file
 puts "eco_repair: [dict size $changed_cells] cells added, resized or moved, [llength $changed] nets to route,\
-  $unwired of them without the wires that they had"
+  $unwired of them without the wires that they had; [llength $restored] unchanged nets took their wires back\
+  from the ECO stage's database: [lrange $restored 0 9]"
 write_db $build_dir/5_eco_current.odb
 write_def $build_dir/5_eco_current.def
