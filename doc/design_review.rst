@@ -201,7 +201,12 @@ The faults below were found in the plan before design work, by working concrete 
      - Release 2.0's hold repair margins (12 ps at the route and ECO stages) sat 9 ps below the specification's own rule, the target plus the shift that the ECO stage's full reroute gave (5 + 16 ps).
      - medium
      - The last repair moves after the full reroute: a repair stage (``flow/eco_repair.sh``) repairs slew, capacitance, setup to 0 ps and hold to 6 ps on the rerouted wires and routes again only the nets that it changed, so no reroute shift comes after it. The rule's 21 ps ahead of the reroute was tried first (R21): 10,321 buffers in the base and utilization at 53.8%, over its band. The route and ECO stages now repair hold to 12 ps, to keep the repair stage small. Specification, section Release 2.0, Margins.
-     - The repair stage's log (``eco_repair:`` lines, before and after) and the sign-off hold figures of each revision. R23: the refit met both margins in sign-off (setup +33.3 ps, hold +7.3 ps); the base's repair stage left the three nets of its one swap without wires (LVS opens), repaired in the flow by commit 0331703 and not yet run.
+     - The repair stage's log (``eco_repair:`` lines, before and after) and the sign-off hold figures of each revision. R23: the refit met both margins in sign-off (setup +33.3 ps, hold +7.3 ps); the base's repair stage left the three nets of its one swap without wires (LVS opens). R24: those three nets took their wires back from the ECO stage's database (routing them by the rounds had grown to 116 nets in four rounds), and sign-off found 0 opens and both margins met in both revisions (base +19.1 / +7.3 ps, refit +33.3 / +7.3 ps).
+   * - 43
+     - The tree builder can leave a leaf whose buffer lies far from one of its registers. R23's base had one fab_clk leaf spanning 112.3 um from its buffer to a pass-through register, with 26.9 fF of wire, and three clock pins over the 60 ps slew limit at TT (69.1, 60.0 and 60.0 ps). The flow timed no clock pin slew at TT.
+     - medium
+     - The repair stage moves each register more than 50 um from its leaf buffer to the sibling leaf on the same branch net whose buffer is nearest, where that one is at most half as far, and routes both leaves again (specification, section Release 2.0, Margins). Every other register of both R23 layouts lay within 50 um of its leaf buffer at 44.9 ps or less at TT.
+     - The repair stage's log (``eco_repair: register ... moved``) and sign-off's clocks group. R24's base: u_pass_through.stage2_data[1] moved to a leaf whose buffer is 2.8 um away; on the repair stage's database at TT, with sign-off's extraction method repeated outside make (it gave R23's 69.093 ps again on R23's layout), the leaf's two remaining clock pins fell from 60.0 to 33.6 ps and the moved one to 16.9 ps. Sign-off's clocks group on R24's base: 44.8 ps at most at TT, 0 of 16,333 pins over.
 
 Notes on threshold-voltage swap passes
 --------------------------------------

@@ -1,15 +1,16 @@
 Kokopu-SRS release notes
 ========================
 
-Release 2.0 (not released)
---------------------------
+Release 2.0 (signed off, not yet released)
+------------------------------------------
 
-Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It also repairs four behaviours at the ports in which releases 1.0 and 1.1 break the interface note (section Changes from release 1.0): a table access taken after a RUN write that came while the solver was stopping, an ITER_CAP lowered during a step, ILL_COND and UPDATE_LIMIT raised before the commit, and a late FRAMING. ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are release 1.1's, and the GDS, netlist and views are new (integration note, section Release 2.0). Neither its release run with the repairs, R21, nor R22, which adds the repair stage, has reached sign-off, so 2.0 is not released; release 1.1 stays the current release.
+Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It also repairs four behaviours at the ports in which releases 1.0 and 1.1 break the interface note (section Changes from release 1.0): a table access taken after a RUN write that came while the solver was stopping, an ITER_CAP lowered during a step, ILL_COND and UPDATE_LIMIT raised before the commit, and a late FRAMING. ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are release 1.1's, and the GDS, netlist and views are new (integration note, section Release 2.0). Its release run R24 ended ``SIGNOFF PASS`` in both revisions. It is released once each final database has passed its metal-only trial (specification, section Release 2.0); until then release 1.1 stays the current release.
 
 What 2.0 changes
 ~~~~~~~~~~~~~~~~
 
 - ``make signoff`` builds release 2.0. It first checks every input of release 1.0's stage keys against its checksum at release 1.0, then writes 2.0's copy of the sources (``build/v2``: 1.1's patch, the RTL repairs ``eco/ports/ports.patch`` and the bench's tests of them ``eco/ports/bench.patch``), runs those tests on a copy without the RTL repairs, where exactly the runs restart and host_timing must fail (``make ports-bench-bad``), and builds both revisions with the 1.0 synthesis script and the 1.0 flow's stages, with placement by ``flow/place_v2.tcl`` (spare cells after the scan stitch, ``flow/spares.tcl``), the 1.0 tree, route and ECO scripts under 2.0's repair margins (``flow/margins_v2.tcl``), the ECO stage's rounds for violations left by its full reroute (``flow/eco_rounds.sh``, ``flow/eco_drvs.tcl``), a repair stage after that reroute that routes again only the nets that it changes (``flow/eco_repair.sh``, ``flow/eco_repair.tcl``), and 2.0's balance stage (``flow/balance_v2.tcl``, which times every swap in func and shift and keeps nets 5% inside the slew and capacitance limits). Only the 2.0 targets set these. 1.0's stage commands are unchanged, and its only changed input is the comment of func.sdc's section RESETS.
+- The repair stage moves each register more than 50 um from its leaf buffer to the nearest sibling leaf, and a net that it leaves unchanged but that loses its wires to the incremental global route around its resizer takes them back from the ECO stage's database (design review, cases 42 and 43).
 - The last timing repair is the repair stage's, after the ECO stage's full reroute: hold to 6 ps and setup to 0 ps on the rerouted wires, with the balance stage's swaps lifting setup to the target. The route and ECO stages repair hold to 12 ps. The rule's 21 ps ahead of the reroute (R21) broke the base's utilization band (specification, section Release 2.0, Margins).
 - The reset-output check (``flow/check_reset_outputs.tcl``) times each reset port to the handshake outputs of its domain with preset and clear arcs at SS, TT and FF, against one period of the output's clock less its output delay (interface note, section Clocks and resets), and ``make reset-outputs-bad`` shows it failing.
 - The bench has two more runs, restart and host_timing, twelve in all (testbench note).
@@ -18,6 +19,15 @@ What 2.0 changes
 - The spare-cell check (``flow/check_spares.tcl``) runs on both revisions in ``make signoff``, and ``make check-spares-bad`` shows it failing on a database with a group removed and on one with a spare flop's SE left open.
 - ``make metal-trial-base`` and ``make metal-trial-north`` put one spare buffer into one net of a copy of each final database, route only the changed nets by the ECO rounds, and sign the result off against the 2.0 database with frozen base layers and logic and at most 20 nets routed again.
 - ``make v2-checks-bad`` runs each own check's broken copies on both 2.0 databases. CI runs the bench groups of release 1.0 and of 2.0's sources, and 2.0's base through global placement.
+
+Figures of the release run R24
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R24 (``runs/r24_release_run.rst``) is ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` at commit 923e92f, in R23's clean clone and build folder, with every stage up to the ECO stage kept by its key from R23. ``make ports-bench-bad`` passed in it.
+
+- Base: ``SIGNOFF PASS kokopu_srs_v2: 29 passed`` (the second whole run, after commit 02ceb54 removed the two pending rows of R23's clock slew, which the first run found obsolete). Setup +19.1 ps (func) and +75.3 ps (shift) at SS, hold +7.3 ps at FF, clock slew at TT 44.8 ps at most, 132,506 cells, utilization 50.9%, SLVT 4.2%, IR drop 1.22%, the clock pair -9.1 / +2.1 / +9.6 ps at SS / TT / FF.
+- Refit: ``SIGNOFF PASS kokopu_srs_north_v2: 29 passed``, on R23N's final database, which its repair stage gave again byte for byte. Setup +33.3 ps (func) and +105.4 ps (shift), hold +7.3 ps, clock slew at TT 37.8 ps at most, 133,891 cells, utilization 57.0%, SLVT 4.4%, IR drop 0.97%, the clock pair -0.8 / +2.9 / +3.9 ps.
+- Both: quiet step 324 cycles, pass 321, reset outputs within their bound at SS, TT and FF, spare cells complete, the comparison of the two passed.
 
 Figures of the release run R21
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -33,10 +43,10 @@ R21 (``runs/r21_release_run.rst``) is ``make signoff THREADS=8 SIGNOFF_JOBS=14 S
 Open items
 ~~~~~~~~~~
 
-- A release run of 2.0 with the port repairs that ends ``SIGNOFF PASS`` for both revisions.
-- R23 (``runs/r23_release_run.rst``) took the repair stage on both revisions. The refit passed every layout check with its margins met (setup +33.3 ps, hold +7.3 ps), and its verdict failed only on three pending rows that no longer fail, removed since; its sign-off has not been run again. The base failed on three nets that the repair stage left without wires (the flow now routes them, commit 0331703, not yet run) and on a clock slew of 69.1 ps against 60 ps at TT on three fab_clk pins of the pass-through, not yet analysed.
-- The refit's margins, open since R20N (setup -4.9 ps, hold +4.1 ps, in ``signoff/pending``), and the refit's metal-only trial.
-- The reset-output check inside ``make signoff`` on a final layout, at TT and on the refit (R21 ran it by hand on the base's final database at SS and FF, and its broken copy failed).
+- The metal-only trials on R24's final databases (``make metal-trial-base``, ``make metal-trial-north``), started after the verdicts, had none of their own at this landing.
+- ``make v2-checks-bad`` on R24's final databases has not been run.
+- The clock gates' inputs, outside sign-off's clock slew check, read up to 72.5 ps at TT in the refit (record R24); the SDC sets no clock-path transition limit.
+- R23 (``runs/r23_release_run.rst``) built every stage up to the ECO stage that R24 kept, from an empty build folder; no single run has yet built R24's databases from an empty folder at commit 923e92f or later.
 - The items of releases 1.1 and 1.0 below that concern the design (cell count against the plan, the bench's step-count wrap) stay open in 2.0.
 
 Earlier runs of 2.0: R20 and R20N (``runs/r20_release_run.rst``), before the port repairs, signed off the base (setup +21.8 ps, hold +9.0 ps) and missed the refit's margins (setup -4.9 ps, hold +4.1 ps); R20T signed off the base's metal-only trial with no cell added or moved and three nets routed again.

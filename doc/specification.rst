@@ -431,7 +431,7 @@ A metal-only change can neither resize nor swap a base cell, so the margin must 
      - 0
      - 6
 
-The resizer of the repair stage runs inside an incremental global route, without which its first cell swap crashed (record R23); that route removes the detailed wires of the nets on a swapped cell, so every net that loses its wires is routed again by the rounds too. R23 took the stage on both revisions: the refit's repair inserted 4 hold buffers whose 8 nets routed in two rounds, and its sign-off met both margins (setup +33.3 ps, hold +7.3 ps); the base's one swap left three nets open, which the later listing of unwired nets repairs. Before its repair the stage also moves each register whose clock pin lies more than 50 um from its leaf buffer to the sibling leaf (a leaf whose buffer hangs on the same branch net, so with the same gating and level) whose buffer is nearest, where that one is at most half as far; both leaves are then routed again by the rounds. The clock pin slew limit of 60 ps at TT is met only where registers lie near their leaf buffer: in R23's base one fab_clk leaf reached a pass-through register 112.3 um from its buffer, at 69.1 ps, while every other register of both revisions lay within 50 um of its leaf buffer at 44.9 ps or less. The rounds' splices take the heavy lock, as their detailed routes do, since each holds the whole routed database (about 24 GB) and both revisions' repair stages run at once.
+The resizer of the repair stage runs inside an incremental global route, without which its first cell swap crashed (record R23); that route removes the detailed wires of the nets on a swapped cell. A net that the repair changed is routed again by the rounds anyway; a net that it left with the same pins at the same places, such as the nets of a swap of the same footprint, takes its wires back from the ECO stage's database, opcode by opcode. R23 took the stage on both revisions: the refit's repair inserted 4 hold buffers whose 8 nets routed in two rounds, and its sign-off met both margins (setup +33.3 ps, hold +7.3 ps); the base's one swap left three nets open. Routing those three by the rounds (R24's starts before this change) met shorts with the supply vias beside them and grew to 116 nets in four rounds, which is why they take their old wires back. Before its repair the stage also moves each register whose clock pin lies more than 50 um from its leaf buffer to the sibling leaf (a leaf whose buffer hangs on the same branch net, so with the same gating and level) whose buffer is nearest, where that one is at most half as far; both leaves are then routed again by the rounds. The clock pin slew limit of 60 ps at TT is met only where registers lie near their leaf buffer: in R23's base one fab_clk leaf reached a pass-through register 112.3 um from its buffer, at 69.1 ps, while every other register of both revisions lay within 50 um of its leaf buffer at 44.9 ps or less. The rounds' splices take the heavy lock, as their detailed routes do, since each holds the whole routed database (about 24 GB) and both revisions' repair stages run at once.
 
 In the ECO stage the routed wires are extracted again ahead of each repair_timing, because the stage's repair_design leaves the resizer timing every net by wire load models, which hide long wires (record R19). The ECO stage's full reroute may leave a routing marker that the router cannot clear in a full route (record R20: one, on the refit). Under release 2.0 such a marker does not stop the stage: the signal nets that the router's report names are listed, the stage writes its database, and only those nets are routed again by the rounds of the metal-only trial below; the stage fails if a marker names no signal net or if six rounds leave one at a routed net. The repair stage's rounds fail in the same way if six rounds leave a marker. The balance stage then swaps, on the repair stage's database, cells of paths still below its targets for twins of the same footprint, with the rules of the design review (cases 26 to 28 and 30): a swap is kept only if every net on the cell's pins stays 5% inside the slew and capacitance limits, it is timed in both modes, and its floors are relative to the stage's own timing of its start database. SLVT stays at most 28% of the cells, utilization within 2.5 points of 50% (base) and 55.5% (refit) with the spares counted, IR drop within 3%, and the clock pair within 10 ps at every corner.
 

@@ -373,9 +373,27 @@ Runs
      - 0
      - 0
      - 17,876.2 (utilization 57.0%)
+   * - R24
+     - 923e92f
+     - R23 continued from the repair stage in R23's clone, with the leaf move and the wires taken back; whole sign-off run: SIGNOFF FAIL only on the two pending rows of R23's TT clock slew, which no longer fail (removed in 02ceb54); the second whole sign-off run on the same database: SIGNOFF PASS
+     - +19.1 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 17,725.7 (utilization 50.9%)
+   * - R24N
+     - 923e92f
+     - the refit of R24; its repair stage gave R23N's database again; whole sign-off run: SIGNOFF PASS
+     - +33.3 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 17,876.2 (utilization 57.0%)
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R14's and R14N's main figures, R18's and R18N's for the two ECO configurations (R17's and R17bN's before; R15's failed run is not recorded), R20's and R20N's for the two 2.0 configurations (R19's and R19N's before), and R20T's for the base's metal-only trial, as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R14's and R14N's main figures, R18's and R18N's for the two ECO configurations (R17's and R17bN's before; R15's failed run is not recorded), R20's and R20N's for the two 2.0 configurations (R19's and R19N's before), R20T's for the base's metal-only trial, and, for the two 2.0 configurations, R24's and R24N's (R23's and R23N's before; R24N's rows equal R23N's), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.

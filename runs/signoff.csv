@@ -84,11 +84,11 @@ kokopu_srs_v2,exceptions,9
 kokopu_srs_v2,hold_slack_ns,0.007313
 kokopu_srs_v2,max_delays_ns,1
 kokopu_srs_v2,period_ns,1.111
-kokopu_srs_v2,power_mw,91.8137
+kokopu_srs_v2,power_mw,91.8044
 kokopu_srs_v2,setup_slack_ns,0.019063
 kokopu_srs_v2,synth_cells,120423
 kokopu_srs_v2,timed_endpoints,67246
-kokopu_srs_v2,wire_length_um,854070
+kokopu_srs_v2,wire_length_um,854236
 kokopu_srs_v2_trial,bench_pass_cycles,321
 kokopu_srs_v2_trial,bench_quiet_step_cycles,324
 kokopu_srs_v2_trial,cell_area_um2,17527

@@ -2,40 +2,43 @@
 
 Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics simulator for hardware-in-the-loop test. Each simulation step it solves the nodal equations of a 32-node converter subcircuit whose diodes and IGBTs are two-region piecewise-linear devices, re-evaluates every device's region, and repeats until the region pattern settles or an iteration cap is reached. The inverse of the conductance matrix is kept in FP32, and each region change is applied as a rank-one update. The tile is one flat ASAP7 block, `kokopu_srs`, at 900 MHz with 16 SRAM macros: four solve lanes with a fused multiply-add and three banks each, a device evaluator, an element unit for the inductor and capacitor companions, a probe buffer, a step sequencer, an AXI4-Lite host port, and a two-stage fabric pass-through on its own clock.
 
-![Base revision of release 2.0 with the port repairs, spare cells marked, gates and ties in cyan and flops in magenta (R23)](runs/layout_v2_spares_r23.png)
+![Base revision of release 2.0 with the port repairs, spare cells marked, gates and ties in cyan and flops in magenta (R24)](runs/layout_v2_spares_r24.png)
 
-![Refit (north) of release 2.0 with the port repairs, spare cells marked (R23N)](runs/layout_north_v2_spares_r23.png)
+![Refit (north) of release 2.0 with the port repairs, spare cells marked (R23N; R24N's final database is the same)](runs/layout_north_v2_spares_r23.png)
 
 ## Releases
 
-**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0 is not signed off. Its sources carry four port repairs. In their release run R23 every check of the refit's layout passed, with its margins met for the first time (setup +33.3 ps, hold +7.3 ps), and its verdict failed only on the pending rows that it made obsolete; the base failed on three nets that the repair stage left unrouted (repaired in the flow since, not yet run) and on a clock slew at TT (below).**
+**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0, with four port repairs, is signed off in both revisions: its release run R24 ended `SIGNOFF PASS` for the refit and, after two pending rows that it made obsolete were removed, for the base, with both margins met (base setup +19.1 ps, hold +7.3 ps; refit +33.3 ps, +7.3 ps). Its release waits on the metal-only trial of each final database (specification, section Release 2.0), below; until then release 1.1 stays the current release.**
 
 | Release | What it is | Rebuilt by | State |
 | --- | --- | --- | --- |
 | 1.0 | Both revisions, base and refit (north), from rtl/ | `make signoff-1.0` | signed off (R14, commit e4fdfe4) |
 | 1.1 | 1.0 with the step deadline, as an ECO on each 1.0 final database | `make signoff-1.1` | `SIGNOFF OPEN` on nets_rerouted (R18, commit 44d4981); final databases in `runs/release_1.1.sha256` |
-| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | not signed off: R23 (commit 51e1a76): refit `SIGNOFF FAIL` only on obsolete pending rows, base `SIGNOFF FAIL` (routing, lvs, parasitics, clocks); before the repairs, base `SIGNOFF PASS` in R20 (commit 16df7bb) |
+| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | `SIGNOFF PASS` in both revisions: R24 (commit 923e92f; the base's second sign-off run after commit 02ceb54 removed two obsolete pending rows) |
 
 Release 2.0 changes nothing at the block's boundary. Its function is release 1.1's with four repairs of the run control and the status bits (interface note, section Changes from release 1.0), its ID (0x53525302) is 1.1's, and every port, pin shape and coordinate, both outlines, the clocks, port budgets, power pins and keep-outs are those of releases 1.0 and 1.1, so it drops into a 1.1 floorplan. Its GDS, netlist and views are new, and each revision carries 100 groups of spare cells (1,200 cells: scan flops on ungated clock leaves, NAND2, NOR2, AOI22, OAI22, XOR2, inverters and a buffer, inputs tied, outputs free) with every register within 30 um of a group, for later changes in metal alone (integration note, section Release 2.0). Such a change can neither resize nor swap a cell, so 2.0 targets a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0).
 
-## Release 2.0: R23
+## Release 2.0: R24
 
-R23 (`runs/r23_release_run.rst`) is the release run with the port repairs and the repair stage after the ECO stage's full reroute, from an empty build folder in a clean clone: `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`, started from commit eb3bc7c and restarted from 51e1a76 after the repair stage's resizer crashed on the base (the stages before it were kept by their keys).
+R24 (`runs/r24_release_run.rst`) is the release run of 2.0 with the port repairs, continued in R23's clean clone and build folder: `git pull` and again `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` at commit 923e92f. Every stage up to the ECO stage was kept by its key from R23 (`runs/r23_release_run.rst`, which built them from an empty build folder); the repair stage ran again in both revisions with two changes. A register more than 50 um from its leaf buffer moves to the nearest sibling leaf (R23's base had one fab_clk leaf reaching 112.3 um, at 69.1 ps of clock slew at TT against 60 ps), and a net that the repair left unchanged but that lost its wires to the incremental global route takes them back from the ECO stage's database (routing R23's three such nets by the rounds had grown to 116 nets in four rounds). The refit's repair stage gave R23N's database again, byte for byte.
 
-| Target | Base, R23 | Refit, R23N |
+| Target | Base, R24 | Refit, R24N |
 | --- | --- | --- |
-| core_clk 900 MHz at SS with 5% OCV; margin at least +10 ps | +19.1 ps (sign-off's slack group passed) | +33.3 ps (slack passed but for the obsolete pending row) |
+| core_clk 900 MHz at SS with 5% OCV; margin at least +10 ps | +19.1 ps (shift +75.3 ps) | +33.3 ps (shift +105.4 ps) |
 | Hold at FF; margin at least +5 ps | +7.3 ps | +7.3 ps |
-| core_clk and cfg_clk within 10 ps | -9.1 / +9.6 ps at SS / FF (balance stage); own check passed | -0.8 / +2.9 / +3.9 ps at SS / TT / FF |
-| Routing, LVS, parasitics | **fail: 3 nets open**, the nets of the repair stage's one swap, left without wires (flow repaired in commit 0331703, not yet run) | pass |
-| Clock slew | **fail at TT: 69.1 ps against 60 ps** on 3 fab_clk pins of the pass-through; not analysed | pass |
+| core_clk and cfg_clk within 10 ps | -9.1 / +2.1 / +9.6 ps at SS / TT / FF | -0.8 / +2.9 / +3.9 ps |
+| Clock slew at TT, at most 60 ps | 44.8 ps (0 of 16,333 pins over) | 37.8 ps |
+| Routing, LVS, parasitics | pass: 0 of 131,012 nets open, 0 router violations | pass |
 | Utilization within 2.5 points of 50% (refit 55.5%) | 50.9% | 57.0% |
 | SLVT at most 28% of cells | 4.2% of 132,506 | 4.4% of 133,891 |
-| Reset ports to handshake outputs | pass at SS, TT and FF | pass at SS, TT and FF (worst 444.1 ps against 500 ps) |
-| DRC, IR drop, bench, gate-level simulation, mutants, equivalence, spare cells, comparison of the two | pass | pass |
-| Sign-off verdict | `SIGNOFF FAIL`: routing, lvs, parasitics, clocks | `SIGNOFF FAIL`: slack and goals, only on the three pending rows of R20N's margins, which no longer fail and are removed since |
+| Quiet step at most 340 cycles; pass at most 330 | 324; 321 | 324; 321 |
+| Reset ports to handshake outputs | pass at SS, TT and FF (worst 393.1 ps against 500 ps) | pass (worst 444.1 ps) |
+| IR drop within 3% | 1.22% | 0.97% |
+| DRC, bench, gate-level simulation, mutants, equivalence, spare cells, scan shift, four-state, SRAM hold, comparison of the two | pass | pass |
+| Sign-off verdict | `SIGNOFF PASS kokopu_srs_v2: 29 passed` (second run, after the two obsolete pending rows were removed; the first failed only on them) | `SIGNOFF PASS kokopu_srs_north_v2: 29 passed` |
+| Metal-only trial | under way at this landing | under way at this landing |
 
-Open: the base again from its repair stage with commit 0331703, the base's clock slew at TT, the refit's sign-off without the removed rows, and both metal-only trials on R23's layouts. The records of R21 and R22, below, are kept.
+Every figure comes from R24: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. Open: both metal-only trials (`make metal-trial-base`, `make metal-trial-north`, started on R24's final databases) had no verdict at this landing; `make v2-checks-bad` on R24's final databases was not run; the clock gates' inputs, which sign-off's clock slew check does not count, read up to 72.5 ps at TT in the refit (record R24, section Noticed and left alone).
 
 ### R21 and R22
 
@@ -59,11 +62,11 @@ R21 (`runs/r21_release_run.rst`) is 2.0's release run with the four port repairs
 
 Every figure comes from the run named in its column: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make.
 
-What R21 showed, and what is open in 2.0:
+What R21 showed, and where it went:
 
-- The hold margin. The specification's rule (target plus the full reroute's shift, 21 ps) was applied at R21's ECO stage and costs about ten thousand hold buffers on scan hops in each revision, which broke the base's utilization band and would likely break the refit's (record R21, section Hold margin). The specification now puts the last repair after the full reroute (the repair stage), with hold at 12 ps ahead of it; R22 is its first run and has no result yet.
-- The release run of 2.0 with the port repairs that ends `SIGNOFF PASS` for both revisions, and with it the refit's margins (R20N missed them: setup -4.9 ps, hold +4.1 ps) and the refit's metal-only trial.
-- The reset-output check inside `make signoff` on a final layout (R21 ran it by hand on the base at SS and FF; its broken copy failed).
+- The hold margin. The specification's rule (target plus the full reroute's shift, 21 ps) was applied at R21's ECO stage and cost about ten thousand hold buffers on scan hops in each revision, which broke the base's utilization band (record R21, section Hold margin). The specification now puts the last repair after the full reroute (the repair stage), with hold at 12 ps ahead of it; in R24 both revisions met +5 ps of hold in sign-off with utilization in band.
+- The refit's margins, missed in R20N (setup -4.9 ps, hold +4.1 ps), are met in R23N and R24N.
+- The reset-output check runs inside `make signoff` on both final layouts at SS, TT and FF since R23.
 
 R20 (`runs/r20_release_run.rst`), the release run of 2.0 before the port repairs, with its refit continuation R20N, and R19 (`runs/r19_respin.rst`), the development build before it, are kept as records, as are the metal-only trials R19T and R20T (`runs/r19t_metal_trial.rst`, R20T in R20's record). Release 1.1's figures (R18) and release 1.0's (R14) are in `doc/release_notes.rst` and their run records. `make signoff-1.0` and `make signoff-1.1`, and release 1.1's ECO scripts behind them, stay in the tree outside `make signoff` and CI; they ran as released at commits e4fdfe4 (R14) and 44d4981 (R18), and since then only the comment of func.sdc's section RESETS changed among their inputs, which changes their stage keys but no command (they have not been run again). Releases 1.0 and 1.1 carry the four port faults that 2.0 repairs. LANES is 4: at the first synthesis the design came to three times the planned 50,000 cells, mostly in the FP32 multiply-add units, and two lanes would halve the solve rate and miss the specification's 340-cycle step bound, so the cell count stays open against the plan (120,439 cells at R21's synthesis). Nothing was padded or left out to move the count.
 
