@@ -166,7 +166,7 @@ The faults below were found in the plan before design work, by working concrete 
      - The margin is sized for a routing step that has never converged. Routing only the changed nets failed on 1.0 (R10, R12) and 1.1 (R15 to R17), and every full reroute moved slack by more than +10 ps, which a metal-only change cannot repair by swaps.
      - high
      - Before release each 2.0 database takes a metal-only trial: a spare buffer connected into one net with the logic unchanged, only the changed nets routed, frozen base_layers and logic, and a ceiling of 20 nets routed again. The margins and the clock pair are judged again after it. If only a full reroute converges, the trial records its shift and the margins are restated from it.
-     - ``make metal-trial-base`` and ``make metal-trial-north``: the trial's whole sign-off run and the clock pair on its own extraction, against the 2.0 database. R19T (``runs/r19t_metal_trial.rst``), on R19's base: ``spare_g000_buf`` put before the load ``_114940_/C`` of net ``_008849_``; only the three changed nets were routed, in two rounds, with no pin lacking an access point; frozen base_layers, logic, ports, pins and outline passed, with cells_added 0, cells_moved 0 and nets_rerouted 3; setup, hold and the clock pair equal to R19's base (+16.0 ps, +6.4 ps, -7.2 / +3.0 / +8.8 ps). That sign-off run left out the bench group, so the locked bench goals were unmeasured, and the whole run that followed was ended by the OOM killer before its verdict. R20T (``runs/r20_release_run.rst``), on R20's base: the same edit, the three nets routed in one round, ``SIGNOFF PASS kokopu_srs_v2_trial: 29 passed`` with cells_added 0, cells_moved 0 and nets_rerouted 3, and setup, hold and the clock pair equal to the base's. The refit's trial is open until the refit meets its margins.
+     - ``make metal-trial-base`` and ``make metal-trial-north``: the trial's whole sign-off run and the clock pair on its own extraction, against the 2.0 database. R19T (``runs/r19t_metal_trial.rst``), on R19's base: ``spare_g000_buf`` put before the load ``_114940_/C`` of net ``_008849_``; only the three changed nets were routed, in two rounds, with no pin lacking an access point; frozen base_layers, logic, ports, pins and outline passed, with cells_added 0, cells_moved 0 and nets_rerouted 3; setup, hold and the clock pair equal to R19's base (+16.0 ps, +6.4 ps, -7.2 / +3.0 / +8.8 ps). That sign-off run left out the bench group, so the locked bench goals were unmeasured, and the whole run that followed was ended by the OOM killer before its verdict. R20T (``runs/r20_release_run.rst``), on R20's base: the same edit, the three nets routed in one round, ``SIGNOFF PASS kokopu_srs_v2_trial: 29 passed`` with cells_added 0, cells_moved 0 and nets_rerouted 3, and setup, hold and the clock pair equal to the base's. R24T, on R24's base: the same kind of edit (spare_g000_buf before _110522_/A2), three nets routed in one round, ``SIGNOFF PASS kokopu_srs_v2_trial: 29 passed``. R24NT, the refit's first trial: its six rounds left one short between a held net released beside the west edge and a keep-out on M2, and no sign-off run followed; it is open.
    * - 36
      - The ECO stage routes every signal net again and stops on any violation that its detailed route leaves, writing no database. A marker that the router cannot clear in a full route then ends the release run after four hours of it. In the release run R20 the refit's ECO stage stopped so on one M3 spacing marker between the scan enable leaf ``net1206`` (driven by a BUFx24 slew buffer in the top row, to the SE pins of lane 1's registers) and VSS, the marker that the refit's route stage had left at the same place.
      - high

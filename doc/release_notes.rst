@@ -4,7 +4,7 @@ Kokopu-SRS release notes
 Release 2.0 (signed off, not yet released)
 ------------------------------------------
 
-Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It also repairs four behaviours at the ports in which releases 1.0 and 1.1 break the interface note (section Changes from release 1.0): a table access taken after a RUN write that came while the solver was stopping, an ITER_CAP lowered during a step, ILL_COND and UPDATE_LIMIT raised before the commit, and a late FRAMING. ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are release 1.1's, and the GDS, netlist and views are new (integration note, section Release 2.0). Its release run R24 ended ``SIGNOFF PASS`` in both revisions. It is released once each final database has passed its metal-only trial (specification, section Release 2.0); until then release 1.1 stays the current release.
+Release 2.0 places and routes release 1.1's design anew in both outlines, with 100 groups of spare cells for later metal-only changes and a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0). It also repairs four behaviours at the ports in which releases 1.0 and 1.1 break the interface note (section Changes from release 1.0): a table access taken after a RUN write that came while the solver was stopping, an ITER_CAP lowered during a step, ILL_COND and UPDATE_LIMIT raised before the commit, and a late FRAMING. ID, ports, pin shapes and coordinates, outlines, clocks, port budgets and power pins are release 1.1's, and the GDS, netlist and views are new (integration note, section Release 2.0). Its release run R24 ended ``SIGNOFF PASS`` in both revisions. It is released once each final database has passed its metal-only trial (specification, section Release 2.0): the base's passed in R24T, the refit's failed in its routing (R24NT), so release 1.1 stays the current release.
 
 What 2.0 changes
 ~~~~~~~~~~~~~~~~
@@ -43,7 +43,7 @@ R21 (``runs/r21_release_run.rst``) is ``make signoff THREADS=8 SIGNOFF_JOBS=14 S
 Open items
 ~~~~~~~~~~
 
-- The metal-only trials on R24's final databases (``make metal-trial-base``, ``make metal-trial-north``), started after the verdicts, had none of their own at this landing.
+- The refit's metal-only trial (R24NT): its six routing rounds left one short beside the west edge, so it has no sign-off run. The base's (R24T) ended ``SIGNOFF PASS kokopu_srs_v2_trial`` with no cell added or moved and three nets routed again.
 - ``make v2-checks-bad`` on R24's final databases has not been run.
 - The clock gates' inputs, outside sign-off's clock slew check, read up to 72.5 ps at TT in the refit (record R24); the SDC sets no clock-path transition limit.
 - R23 (``runs/r23_release_run.rst``) built every stage up to the ECO stage that R24 kept, from an empty build folder; no single run has yet built R24's databases from an empty folder at commit 923e92f or later.

@@ -63,7 +63,11 @@ The comparison of the two revisions passed in the same make: the refit's frozen-
 Metal-only trials
 -----------------
 
-``make metal-trial-north THREADS=8 SIGNOFF_JOBS=14`` and ``make metal-trial-base THREADS=8 SIGNOFF_JOBS=14`` were started in the clone at 05:00 and 05:42 UTC on R24's final databases. The refit's trial put spare_g000_buf between _009669_ and its load _116079_/B (setup slack 319.2 ps at SS, 3.0 um of span); its round 1 routed the three nets with one marker, and round 2 routed the one net that it named. The base's put spare_g000_buf between _005042_ and its load _110522_/A2 (345.9 ps, 2.7 um). Neither had a verdict at this record's writing.
+``make metal-trial-north THREADS=8 SIGNOFF_JOBS=14`` and ``make metal-trial-base THREADS=8 SIGNOFF_JOBS=14`` were started in the clone at 05:00 and 05:42 UTC on R24's final databases.
+
+**R24T, the base's trial: ``SIGNOFF PASS kokopu_srs_v2_trial: 29 passed``** (06:26 to 07:05 UTC). spare_g000_buf was put between _005042_ and its load _110522_/A2 (setup slack 345.9 ps at SS, 2.7 um of span); the three changed nets routed in round 1 with 0 markers. frozen passed against R24's base (base_layers, logic, ports, pins, outline: 0 changes), and the goals: cells_added 0, cells_moved 0, nets_rerouted 3 (at most 20). Setup +19.1 ps, hold +7.3 ps and the clock pair on the trial's own extraction (-9.1 / +2.1 / +9.6 ps) equal the base's.
+
+**R24NT, the refit's trial: failed in its routing.** spare_g000_buf was put between _009669_ and its load _116079_/B (setup slack 319.2 ps at SS, 3.0 um of span); round 1 routed the three changed nets with one marker; rounds 2 to 6 routed two nets each, held nets that the markers named or released between the new buffer and the west edge (_005160_, _005161_, net13556, net14149, net7784); round 6's detailed route, with ten more held nets added (seven of them pt_in_data port nets), left one short between _005160_ and a keep-out on M2 at (1.35, 12.56) um, so the trial stopped with ``metal_trial: FAIL violations left after 6 rounds`` and no sign-off run followed. It is the refit's first metal-only trial (R19T and R20T were on the base). What was not tried: the specification's fallback of a full reroute of the trial, with the shift that it gives (section Release 2.0), another net or spare group for the edit, and rounds that route the changed nets again with the released ones.
 
 The lock's periods (``build/.heavy.lock.log`` of the clone)::
 
@@ -73,7 +77,8 @@ The lock's periods (``build/.heavy.lock.log`` of the clone)::
    04:55:19 take kokopu_srs_v2 signoff         05:37:49 free   (waited from 04:14:23)
    05:42:29 take kokopu_srs_v2 signoff again   06:20:43 free
    06:25:54 to 06:26:31  the refit's trial, round 2
-   06:26:33 take the refit's trial sign-off
+   06:26:33 take the base's trial sign-off     07:04:50 free
+   07:04:50 to 07:16  the refit's trial, rounds 3 to 6
 
 Noticed and left alone
 ----------------------

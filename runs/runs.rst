@@ -391,9 +391,27 @@ Runs
      - 0
      - 0
      - 17,876.2 (utilization 57.0%)
+   * - R24T
+     - 923e92f
+     - metal-only trial on R24's base: one spare buffer put into one net, 3 nets routed in one round; whole sign-off run: SIGNOFF PASS, cells added 0, moved 0, nets rerouted 3
+     - +19.1 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - unchanged
+   * - R24NT
+     - 923e92f
+     - metal-only trial on R24N's refit: six routing rounds left one short on M2 beside the west edge; stopped before sign-off
+     -
+     -
+     -
+     -
+     - 1 short (router)
+     -
 
 Placed figures are at SS with ideal clocks and estimated parasitics. R05's and R07's figures come from the flow's own timing, not from ``signoff``. R08's and R09's come from the whole ``signoff run``, and their DRC column counts the router's violations and the kit's deck, which found none beyond the classes that stock blocks break.
 
 R10's routing, DRC and LVS markers come from the flow's extraction, which dropped the router's patch wires before the database was written (``runs/r10_closure.rst``).
 
-``runs/signoff.csv`` holds R14's and R14N's main figures, R18's and R18N's for the two ECO configurations (R17's and R17bN's before; R15's failed run is not recorded), R20's and R20N's for the two 2.0 configurations (R19's and R19N's before), R20T's for the base's metal-only trial, and, for the two 2.0 configurations, R24's and R24N's (R23's and R23N's before; R24N's rows equal R23N's), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.
+``runs/signoff.csv`` holds R14's and R14N's main figures, R18's and R18N's for the two ECO configurations (R17's and R17bN's before; R15's failed run is not recorded), R24's and R24N's for the two 2.0 configurations (R23's, R20's and R19's before, with their refits; R24N's rows equal R23N's), and R24T's for the base's metal-only trial (R20T's before), as ``signoff run --record`` wrote them (R13's and R13N's before); the sign-off command's record check compares later runs with it.

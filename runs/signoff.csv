@@ -91,16 +91,16 @@ kokopu_srs_v2,timed_endpoints,67246
 kokopu_srs_v2,wire_length_um,854236
 kokopu_srs_v2_trial,bench_pass_cycles,321
 kokopu_srs_v2_trial,bench_quiet_step_cycles,324
-kokopu_srs_v2_trial,cell_area_um2,17527
+kokopu_srs_v2_trial,cell_area_um2,17513.8
 kokopu_srs_v2_trial,core_area_um2,43473.3
 kokopu_srs_v2_trial,die_area_um2,44433.3
-kokopu_srs_v2_trial,excepted_endpoints,5828
+kokopu_srs_v2_trial,excepted_endpoints,5830
 kokopu_srs_v2_trial,exceptions,9
-kokopu_srs_v2_trial,hold_slack_ns,0.008998
+kokopu_srs_v2_trial,hold_slack_ns,0.007313
 kokopu_srs_v2_trial,max_delays_ns,1
 kokopu_srs_v2_trial,period_ns,1.111
-kokopu_srs_v2_trial,power_mw,91.9695
-kokopu_srs_v2_trial,setup_slack_ns,0.02184
-kokopu_srs_v2_trial,synth_cells,120255
-kokopu_srs_v2_trial,timed_endpoints,67242
-kokopu_srs_v2_trial,wire_length_um,855019
+kokopu_srs_v2_trial,power_mw,91.8045
+kokopu_srs_v2_trial,setup_slack_ns,0.019063
+kokopu_srs_v2_trial,synth_cells,120423
+kokopu_srs_v2_trial,timed_endpoints,67246
+kokopu_srs_v2_trial,wire_length_um,854237

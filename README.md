@@ -8,7 +8,7 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 
 ## Releases
 
-**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0, with four port repairs, is signed off in both revisions: its release run R24 ended `SIGNOFF PASS` for the refit and, after two pending rows that it made obsolete were removed, for the base, with both margins met (base setup +19.1 ps, hold +7.3 ps; refit +33.3 ps, +7.3 ps). Its release waits on the metal-only trial of each final database (specification, section Release 2.0), below; until then release 1.1 stays the current release.**
+**Release 1.0 is signed off. Release 1.1 is the current release: it passed every sign-off check in its release run but one goal, nets_rerouted, so its verdicts are `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 2.0, with four port repairs, is signed off in both revisions: its release run R24 ended `SIGNOFF PASS` for the refit and, after two pending rows that it made obsolete were removed, for the base, with both margins met (base setup +19.1 ps, hold +7.3 ps; refit +33.3 ps, +7.3 ps). Its release waits on the metal-only trial of each final database (specification, section Release 2.0): the base's passed (`SIGNOFF PASS kokopu_srs_v2_trial`), the refit's failed in its routing rounds (below), so release 1.1 stays the current release.**
 
 | Release | What it is | Rebuilt by | State |
 | --- | --- | --- | --- |
@@ -36,9 +36,9 @@ R24 (`runs/r24_release_run.rst`) is the release run of 2.0 with the port repairs
 | IR drop within 3% | 1.22% | 0.97% |
 | DRC, bench, gate-level simulation, mutants, equivalence, spare cells, scan shift, four-state, SRAM hold, comparison of the two | pass | pass |
 | Sign-off verdict | `SIGNOFF PASS kokopu_srs_v2: 29 passed` (second run, after the two obsolete pending rows were removed; the first failed only on them) | `SIGNOFF PASS kokopu_srs_north_v2: 29 passed` |
-| Metal-only trial | under way at this landing | under way at this landing |
+| Metal-only trial | R24T: `SIGNOFF PASS kokopu_srs_v2_trial: 29 passed`, no cell added or moved, 3 nets routed again, setup, hold and clock pair equal to the base's | R24NT: **fail**, one short left after the six routing rounds beside the west edge; no sign-off run |
 
-Every figure comes from R24: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. Open: both metal-only trials (`make metal-trial-base`, `make metal-trial-north`, started on R24's final databases) had no verdict at this landing; `make v2-checks-bad` on R24's final databases was not run; the clock gates' inputs, which sign-off's clock slew check does not count, read up to 72.5 ps at TT in the refit (record R24, section Noticed and left alone).
+Every figure comes from R24: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. Open: the refit's metal-only trial (record R24, section Metal-only trials); `make v2-checks-bad` on R24's final databases was not run; the clock gates' inputs, which sign-off's clock slew check does not count, read up to 72.5 ps at TT in the refit (record R24, section Noticed and left alone).
 
 ### R21 and R22
 
