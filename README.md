@@ -125,7 +125,7 @@ The project needs the `signoff` command of this machine (the sign-off checks), Y
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 2.0's sources (1.1's patch with the port repairs and their tests) side by side, the model's own checks, and release 2.0's base through global placement with its spare cells, `signoff run --early` on the placed database and the floorplan check. CI took 1,504 s at the landing of commit eb3bc7c; most of the flow's time is a single-threaded repair inside global placement. |
+| `make ci` | The test command: lock, design and bench checks, coverage and mutants of release 1.0 and of release 2.0's sources (1.1's patch with the port repairs and their tests) side by side, the model's own checks, and release 2.0's base through global placement with its spare cells, `signoff run --early` on the placed database and the floorplan check. CI took 1,659 s at the landing of commit df59439; most of the flow's time is a single-threaded repair inside global placement. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make final`, `make views` | The flow stages of release 1.0, each saving its database in `build/kokopu_srs/`, and the hand-off views. A stage reruns when the content of its inputs changes. `DESIGN=kokopu_srs_north` builds the refit in `build/kokopu_srs_north/`. |
 | `make signoff` | Release 2.0 from a clean checkout: every input of release 1.0's stage keys against its checksum (`runs/release_1.0_inputs.sha256`), the sources of 2.0 (1.1's patch, then `eco/ports/ports.patch` and `eco/ports/bench.patch`, in `build/v2/`), the broken copy of the port repairs' tests (`make ports-bench-bad`), both revisions of 2.0 side by side to GDS (the 1.0 flow's stages from the 1.0 synthesis script, placement with spare cells, the 2.0 repair margins, the ECO stage's rounds that route again only the nets of violations left by its full reroute, the repair stage after that reroute, and the 2.0 balance stage), their whole `signoff run`, views and own checks with the spare-cell and reset-output checks, and the comparison of the two (the refit's frozen-only logic check against the base, the pin comparison against `doc/pin_comparison.rst`, and the broken copies). Each detailed route and each whole sign-off run takes one lock in turn, for memory (`flow/heavy_lock.tcl`, `flow/heavy.sh`, which log the lock's periods in `build/.heavy.lock.log`). |
 | `make metal-trial-base`, `make metal-trial-north` | The metal-only trial on a copy of each revision's 2.0 final database: one spare buffer put into one net, only the changed nets routed, a whole sign-off run (`signoff/kokopu_srs_v2_trial.toml`, `signoff/kokopu_srs_north_v2_trial.toml`), and the clock pair on its own extraction. Not part of `make signoff`. |
