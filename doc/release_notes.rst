@@ -44,7 +44,6 @@ Open items
 ~~~~~~~~~~
 
 - The refit's metal-only trial (R24NT): its six routing rounds left one short beside the west edge, so it has no sign-off run. The base's (R24T) ended ``SIGNOFF PASS kokopu_srs_v2_trial`` with no cell added or moved and three nets routed again.
-- ``make v2-checks-bad`` on R24's final databases has not been run.
 - The clock gates' inputs, outside sign-off's clock slew check, read up to 72.5 ps at TT in the refit (record R24); the SDC sets no clock-path transition limit.
 - R23 (``runs/r23_release_run.rst``) built every stage up to the ECO stage that R24 kept, from an empty build folder; no single run has yet built R24's databases from an empty folder at commit 923e92f or later.
 - The items of releases 1.1 and 1.0 below that concern the design (cell count against the plan, the bench's step-count wrap) stay open in 2.0.

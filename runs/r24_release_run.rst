@@ -80,6 +80,11 @@ The lock's periods (``build/.heavy.lock.log`` of the clone)::
    06:26:33 take the base's trial sign-off     07:04:50 free
    07:04:50 to 07:16  the refit's trial, rounds 3 to 6
 
+Broken copies of the own checks
+-------------------------------
+
+``make v2-checks-bad THREADS=8`` in the clone on R24's final databases (07:17 to 07:32 UTC): exit status 0, and all 30 broken inputs of both revisions (utilization, SLVT, scan shift, four-state, views, spare cells, reset outputs and the rest of ``make backend-checks-bad``, ``make check-spares-bad`` and ``make reset-outputs-bad``) failed their checks as expected (``failed as expected`` 30 times in its log).
+
 Noticed and left alone
 ----------------------
 

@@ -38,7 +38,7 @@ R24 (`runs/r24_release_run.rst`) is the release run of 2.0 with the port repairs
 | Sign-off verdict | `SIGNOFF PASS kokopu_srs_v2: 29 passed` (second run, after the two obsolete pending rows were removed; the first failed only on them) | `SIGNOFF PASS kokopu_srs_north_v2: 29 passed` |
 | Metal-only trial | R24T: `SIGNOFF PASS kokopu_srs_v2_trial: 29 passed`, no cell added or moved, 3 nets routed again, setup, hold and clock pair equal to the base's | R24NT: **fail**, one short left after the six routing rounds beside the west edge; no sign-off run |
 
-Every figure comes from R24: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. Open: the refit's metal-only trial (record R24, section Metal-only trials); `make v2-checks-bad` on R24's final databases was not run; the clock gates' inputs, which sign-off's clock slew check does not count, read up to 72.5 ps at TT in the refit (record R24, section Noticed and left alone).
+Every figure comes from R24: the sign-off command's from its runs with `--record` (`runs/signoff.csv`), the rest from the project's own checks in the same make. `make v2-checks-bad` passed on R24's final databases (30 broken inputs, each failing its check as expected, 07:17 to 07:32 UTC). Open: the refit's metal-only trial (record R24, section Metal-only trials); the clock gates' inputs, which sign-off's clock slew check does not count, read up to 72.5 ps at TT in the refit (record R24, section Noticed and left alone).
 
 ### R21 and R22
 
