@@ -83,7 +83,7 @@ The lock's periods (``build/.heavy.lock.log`` of the clone)::
 Broken copies of the own checks
 -------------------------------
 
-``make v2-checks-bad THREADS=8`` in the clone on R24's final databases (07:17 to 07:32 UTC): exit status 0, and all 30 broken inputs of both revisions (utilization, SLVT, scan shift, four-state, views, spare cells, reset outputs and the rest of ``make backend-checks-bad``, ``make check-spares-bad`` and ``make reset-outputs-bad``) failed their checks as expected (``failed as expected`` 30 times in its log).
+``make v2-checks-bad THREADS=8`` in the clone on R24's final databases (07:17 to 07:32 UTC): exit status 0, and all 30 broken inputs, 15 in each revision, failed their checks as expected: utilization, SLVT, scan shift, four-state, clock pair, SRAM hold, the five views (Liberty, LEF, GDS, SDC, SPEF), the spare cells (a group removed, a spare flop's SE open) and the reset outputs (arcs off, bound lowered).
 
 Noticed and left alone
 ----------------------
