@@ -414,7 +414,7 @@ A hardware-in-the-loop step has to finish within the simulator's real-time step,
 - The count starts at the core_clk rising edge that takes the last beat of a well-framed packet and goes up by one at every later rising edge, up to and including the edge at which the step commits. A dropped packet starts no count.
 - The count stops at 131,071 and never wraps.
 - A step whose count is above DEADLINE, with DEADLINE not 0, has overrun. Its commit sets STATUS.OVERRUN and bit 51 of its frame header. A step whose count equals DEADLINE has not overrun.
-- DEADLINE is compared as it stands in the cycle before the commit edge. A write whose response (BVALID = 1) comes at least two core_clk cycles before the frame header is offered therefore counts for the step, and a write taken after the header is offered counts from the next step. Between the two, either value may be compared.
+- DEADLINE is compared as it stands in the cycle before the commit edge. With probe_ready held at 1 and the probe buffer empty, a write whose response (BVALID = 1) comes at least two core_clk cycles before the frame header is offered therefore counts for the step, a write taken after the header is offered counts from the next step, and between the two either value may be compared. When earlier frames hold the header back, the commit comes earlier than that: a write taken after the header is offered still counts from the next step, and a write made while the header waits may count for either step.
 - With probe_ready held at 1 and the probe buffer empty, the header is first offered three core_clk cycles after the commit edge, so the count of a step is its step latency (section Latency) less 3. A quiet step of 340 cycles has a count of 337.
 - STATUS.OVERRUN reads 1 from at most four cfg_clk cycles after the commit, and irq follows it while IRQ_ENABLE bit 6 is 1 (section Registers).
 
