@@ -14,7 +14,7 @@ Kokopu-SRS is the switch-resolution solver tile of a real-time power-electronics
 | --- | --- | --- | --- |
 | 1.0 | Both revisions, base and refit (north), from rtl/ | `make signoff-1.0` | signed off (R14, commit e4fdfe4) |
 | 1.1 | 1.0 with the step deadline, as an ECO on each 1.0 final database | `make signoff-1.1` | `SIGNOFF OPEN` on nets_rerouted (R18, commit 44d4981); final databases in `runs/release_1.1.sha256` |
-| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | `SIGNOFF PASS` in both revisions: R24 (commit 923e92f; the base's second sign-off run after commit 02ceb54 removed two obsolete pending rows) |
+| 2.0 | 1.1's design with four port repairs, placed and routed anew in both outlines, with spare cells and margin for metal-only changes | `make signoff` | `SIGNOFF PASS` in both revisions: R24 (commit 923e92f; the base's second sign-off run after commit 02ceb54 removed two obsolete pending rows); not released, since the refit's metal-only trial failed in its routing (R24NT) |
 
 Release 2.0 changes nothing at the block's boundary. Its function is release 1.1's with four repairs of the run control and the status bits (interface note, section Changes from release 1.0), its ID (0x53525302) is 1.1's, and every port, pin shape and coordinate, both outlines, the clocks, port budgets, power pins and keep-outs are those of releases 1.0 and 1.1, so it drops into a 1.1 floorplan. Its GDS, netlist and views are new, and each revision carries 100 groups of spare cells (1,200 cells: scan flops on ungated clock leaves, NAND2, NOR2, AOI22, OAI22, XOR2, inverters and a buffer, inputs tied, outputs free) with every register within 30 um of a group, for later changes in metal alone (integration note, section Release 2.0). Such a change can neither resize nor swap a cell, so 2.0 targets a margin of +10 ps of setup at SS and +5 ps of hold at FF in each revision (specification, section Release 2.0).
 
